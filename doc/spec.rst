@@ -1,0 +1,442 @@
+Sarnen-MMTP specification
+=========================
+
+Sarnen-MMTP fits one straight segment in each gap of a Micromegas quadruplet
+for every bunch crossing and sends the combined segment to the sector logic.
+It runs on ``clk_core`` at 80.16 MHz (12.475 ns), twice the crossing clock, on
+sky130hd with signoff at ss, 1.60 V, 100 C. The sector trigger ASIC holds two
+copies, one per quadruplet.
+
+The design has two levels. The top level ``mmtp`` holds the hit capture, eight
+calibration SRAMs, the register file and APB bridge, the chamber combiner and
+four instances of the hardened partition ``gapfit``, one per gap. Ports and
+registers are listed in the interface notes (doc/interface.rst). This document
+owns every number that verification needs.
+
+Normal operation
+----------------
+
+Each crossing takes two core cycles. The hit collector sends 16 hits in each
+cycle, four per gap, together with the crossing number ``hit_bcid`` and
+``hit_phase``, which is 0 in the first cycle of a crossing and 1 in the second.
+Software loads both calibration copies of every gap, sets the constants and
+writes run = 1. From the next crossing boundary on, every crossing is taken and
+gives exactly one vector on ``vec_data`` with ``vec_valid`` high for one cycle,
+34 cycles after its first cycle was at the pins. Vectors leave every second
+cycle, also for crossings without hits. Nothing in the core stalls.
+
+Hit format
+----------
+
+Hit slot ``k = 4*s + g`` (slot ``s`` of the cycle, gap ``g``) occupies
+``hit_data[20*k+19 : 20*k]``.
+
+======  ========  =========================================
+bits    field     meaning
+======  ========  =========================================
+9:0     strip     strip number, 0 to 1023
+17:10   drift     drift time, unsigned, 0.5 ns bins
+18      valid     the slot holds a hit
+19      parity    even parity: equals the XOR of bits 18:0
+======  ========  =========================================
+
+A slot with valid low is empty and is ignored. A hit with valid high whose
+parity bit differs from the XOR of bits 18:0 has a parity error. It is dropped,
+counted in ``PARITY_ERRORS`` and sets the parity-error flag of its crossing's
+vector. Parity is not checked on empty slots. ``hit_bcid`` is taken in the
+first cycle of a crossing and ignored in the second.
+
+Within one gap, hit index ``i = 4*h + s`` numbers the eight slots of a crossing
+(``h`` is 0 for the first cycle, 1 for the second). The index decides ties in
+the drop rule.
+
+Calibration
+-----------
+
+Each gap owns two identical 512 x 32 SRAMs, copy A and copy B
+(sky130_sram_2kbyte_1rw1r_32x512_8). Slot 0 reads copy A on port 0, slot 1
+copy A on port 1, slot 2 copy B on port 0 and slot 3 copy B on port 1. The word
+address is ``strip[9:1]``, and ``strip[0]`` picks the half-word: bits 15:0 for
+an even strip, 31:16 for an odd one.
+
+======  ===========  ===============================================
+bits    field        meaning
+======  ===========  ===============================================
+9:0     offset       time offset, signed, 0.5 ns bins
+10      dead         the strip is dead: its hits are dropped
+15:11   correction   position correction, signed, 1/16 strip
+======  ===========  ===============================================
+
+A hit on a dead strip is dropped without being counted. Every other hit with
+good parity gives a calibrated hit:
+
+* corrected time ``t = drift - offset``, 11 bits signed, -511 to 767;
+* position ``x = 16*strip + correction``, 15 bits signed, -16 to 16383.
+
+Both results are exact, so there is no rounding in this stage.
+
+Gap fit
+-------
+
+Moments
+~~~~~~~
+
+For the calibrated hits of one gap in one crossing (at most eight) the
+partition accumulates:
+
+======  ===========  ==========================
+name    width        sum
+======  ===========  ==========================
+n       4 unsigned   number of hits
+Sx      18 signed    sum of x
+St      14 signed    sum of t
+Sxt     29 signed    sum of x*t
+Stt     24 unsigned  sum of t*t
+======  ===========  ==========================
+
+The widths hold eight hits at the extremes of x and t, so no sum overflows.
+
+Solver
+~~~~~~
+
+The solver fits x against t by least squares:
+
+* ``D = n*Stt - St*St`` (27 bits unsigned, never negative);
+* ``Ns = n*Sxt - Sx*St`` (slope numerator);
+* ``Ni = Sx*Stt - St*Sxt`` (intercept numerator).
+
+One pipelined divider with two dividend lanes shares the divisor D. Both
+dividends are 42 bits signed: ``Ns * 1024`` for the slope lane and ``Ni`` for
+the intercept lane. Each lane gives the quotient truncated toward zero and then
+saturated to the range -32767 to 32767:
+
+* ``slope = sat(trunc(Ns * 1024 / D))``, 16 bits signed, in 1/16 strip per
+  0.5 ns bin with 10 fraction bits;
+* ``intercept = sat(trunc(Ni / D))``, 16 bits signed, in 1/16 strip, the
+  position at t = 0.
+
+A result is saturated when the true quotient lies outside that range, and the
+fit's overflow bit is then set. A division by D = 0 is never used.
+
+Let ``m = max(2, MIN_HITS)``. A fit is valid when ``n >= m`` and ``D != 0``.
+Otherwise the gap is reported invalid.
+
+Residuals and the drop rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each hit of a valid fit the residual is formed from the saturated
+quotients:
+
+* ``pred = intercept + floor(slope * t / 1024)`` (arithmetic shift right);
+* ``r = x - pred``, 19 bits signed.
+
+The worst hit has the largest ``|r|``. Among equal values the lowest hit index
+wins. The worst hit is dropped when all of these hold:
+
+* the fit is valid;
+* ``|r| > CUT``, where CUT is 16 bits unsigned, in 1/16 strip;
+* ``n - 1 >= max(3, m)``, so at least three hits remain.
+
+When a hit is dropped, the moments are reduced by that hit alone
+(n - 1, Sx - x, St - t, Sxt - x*t, Stt - t*t) and the refit goes through the
+same solver. If the refit has D = 0 (for example three hits left at one time),
+the first fit is reported with the refit bit clear. Otherwise the refit is
+reported with the refit bit set.
+
+With ``REJECT_PASSES`` = 2 the same rule is applied once more to the fit
+reported by the first pass, through a second residual stage and a second
+solver. The shipped design has ``REJECT_PASSES`` = 1.
+
+Gap result
+~~~~~~~~~~
+
+==========  ======  ==================================================
+field       width   value
+==========  ======  ==================================================
+valid       1       the reported fit is valid
+refit       1       the reported fit is a refit
+overflow    1       a quotient of the reported fit was saturated
+hits        4       n of the reported fit
+slope       16      slope of the reported fit
+intercept   16      intercept of the reported fit
+==========  ======  ==================================================
+
+Every field but valid is zero for an invalid gap.
+
+Chamber combiner
+----------------
+
+For each gap g with its result, and the registers VSCALE (12 bits unsigned),
+ZDIST0 to ZDIST3 (12 bits signed, 0.5 ns bins) and THRESHOLD (16 bits
+unsigned), the combiner forms:
+
+* weight ``w = hits`` of a valid gap, else 0, and ``W`` = sum of the weights,
+  0 to 32;
+* scaled slope ``ss = sat16(floor(slope * VSCALE / 1024))``, saturated to
+  -32767 to 32767;
+* projected position ``p = intercept + floor(slope * ZDIST / 1024)``, 18 bits
+  signed, which never overflows;
+* ``Ss`` = sum of ``w * ss`` and ``Sp`` = sum of ``w * p``;
+* ``recip(W) = floor((131072 + W) / (2*W))`` for W = 1 to 32 (2^16 / W rounded
+  half up), and ``recip(0) = 0``;
+* ``avg_s = floor(Ss * recip(W) / 65536)`` and ``avg_p = floor(Sp * recip(W) /
+  65536)``;
+* mismatch bit g is set for a valid gap with ``|ss - avg_s| > THRESHOLD``.
+
+Every floor here is an arithmetic shift right of a two's-complement product.
+
+Output vector
+-------------
+
+======  ===========  ================================================
+bits    field        value
+======  ===========  ================================================
+11:0    bcid         crossing number from its first cycle
+29:12   position     ``avg_p`` saturated to -131071 to 131071
+43:30   slope        ``avg_s`` saturated to -8191 to 8191
+49:44   hits         W
+53:50   valid        valid bit of gaps 3 to 0
+57:54   refit        refit bit of gaps 3 to 0
+61:58   mismatch     mismatch bit of gaps 3 to 0
+62      parity       a hit of the crossing had a parity error
+63      overflow     a valid gap had its overflow bit or a saturated
+                     ``ss``, or position or slope was saturated
+======  ===========  ================================================
+
+``vec_data`` changes only with ``vec_valid`` high and holds its value between
+vectors. Both are 0 after a core reset.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which the first half of a crossing is at the pins. A
+flip-flop written at the end of cycle c is said to load at edge c + 1.
+
+=======  ===========================================================
+edge     stage
+=======  ===========================================================
+1        pin registers, parity check
+2        lane registers in the gap's column, SRAM address registers
+3        SRAM samples its address; read data after the falling edge
+4        capture registers at the SRAM outputs
+5        correction, partition input register (first half)
+6        second half at the partition input register
+7, 8     products and moment sums; the first fit enters the solver
+         in cycle 8
+9, 10    determinant and numerators
+11-16    divider, six stages
+17, 18   residuals
+19       drop and moment update; the refit enters the solver in
+         cycle 19
+20-27    refit through the same solver
+28       partition output register, ``fit_*`` at the partition pins
+29-34    combiner and output register, ``vec_valid`` at the pins in
+         cycle 34
+=======  ===========================================================
+
+The latency is 34 cycles against a limit of 36. The loop from the solver
+input through the residuals and back is 11 cycles. Because the number is odd,
+first fits always take the even cycles of the solver and refits the odd ones,
+so one solver serves both at one fit a cycle. A stage added inside the loop
+must come in pairs, or be paid for by a removal, because an even loop makes a
+refit collide with the next crossing's first fit. A seventh divider stage
+would make the loop 12 and, with the pair rule, the latency 36 or more, so the
+divider is held to six stages. The partition's own latency is 24 cycles, from
+``cal_*`` at its pins to ``fit_*`` at its pins.
+
+With ``REJECT_PASSES`` = 2 the second residual stage (2), its drop and update
+(1), the second solver (8) and one more register add 12 cycles, for 46 against
+a limit of 48. Throughput is unchanged.
+
+Run control and phase
+---------------------
+
+The core keeps its own crossing phase, a toggle that is 0 in the first cycle
+of a crossing. Run set to 1 takes effect in the first cycle in which
+``hit_phase`` is 0 at the pins and the pipeline has drained. That cycle is
+phase 0 of the first crossing taken, and the toggle counts on from there.
+``hit_phase`` is then only compared with the toggle: each cycle in which the
+two differ while running sets the sticky ``STATUS.phase_error`` bit and adds
+one to ``PHASE_ERRORS``. The core keeps its own schedule, so the vectors that
+follow a slip combine halves of two crossings until software restarts the run.
+
+Run set to 0 stops taking crossings at the next crossing boundary. The
+crossings already inside finish and are sent. The pipeline counts as drained
+once the last taken crossing's vector has left, at most two cycles after its
+``vec_valid``.
+
+The core is busy while run is 1, while run is in effect, or until it has
+drained. While busy, calibration reads and writes and writes to every register
+but ``CTRL`` are refused (doc/interface.rst). A restart therefore always
+begins on an empty pipeline with settings that cannot change under a crossing.
+
+Calibration access
+------------------
+
+Calibration access uses the read ports of the hit path, so it happens only
+while the core is not busy. A write goes to the same word of both copies of
+one gap in the same cycle, through port 0. A read names one copy and uses its
+port 0. The write data for copy B rides the slot 2 and 3 lanes of its gap, and
+the readback of copy B rides the lanes up through its partition and back on
+the partition's result lanes (``cal_readback`` and ``fit_readback``). This
+saves about 70 signals in every channel. Copy A is read in the south band.
+
+A core reset that arrives during a calibration write lets the write finish in
+both copies or in neither. No other word changes. To make that hold, the SRAM
+address, data and mask registers and the lane data registers that carry copy
+B's write data take no reset. The access sequencer and the chip-select and
+write-enable registers are reset by a copy of the core reset whose assertion
+and release are both synchronized to ``clk_core``, so every SRAM input changes
+only after a clock edge, and the two copies' enables change on the same edge.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through
+``mmtp_reset_sync``, two flip-flops on its own clock, which ``test_mode``
+bypasses.
+
+A core reset alone clears the pipelines, counters and registers (run = 0),
+keeps the SRAM contents and drives ``vec_valid`` and ``vec_data`` to 0 while it
+is asserted. An APB reset alone leaves the core, its registers and the vector
+stream running. The effect on a transfer in flight is given in the interface
+notes.
+
+The APB handshake
+-----------------
+
+``mmtp_apb_bridge`` carries each access to the core domain by a four-phase
+request and acknowledge through ``mmtp_sync`` (two flip-flops). The address,
+write data and direction are held in unreset registers from before the
+request until the acknowledge, and the read data and error in the core until
+the request falls. Three signals cross back: the acknowledge, the core's busy
+state (its synchronized request, its sequencer or its acknowledge is active)
+and its reset state.
+
+* The core accepts a request only after it has seen the request low since its
+  own reset ended. A request left high from before a core reset is never
+  performed.
+* After an APB reset the bridge raises no request until it sees the core idle.
+  Its busy synchronizer resets to busy, so it waits at least two APB cycles.
+* While the bridge sees the core's reset, a pending access completes at once
+  with ``apb_pslverr`` = 1, and every new access completes the same way with
+  no effect. It accepts new accesses once it sees the reset ended and the core
+  idle.
+* An access cut by either reset is performed whole or not at all. Either may
+  happen, and the next access is served normally.
+
+Clocks and test
+---------------
+
+==========  =========  ========  ===================================
+clock       period     mode      note
+==========  =========  ========  ===================================
+clk_core    12.475 ns  func      core, SRAMs, partitions
+apb_clk     20 ns      func      asynchronous to clk_core
+clk_core    40 ns      shift     scan shift at 25 MHz
+apb_clk     40 ns      shift     scan shift at 25 MHz
+==========  =========  ========  ===================================
+
+Setup uncertainty is 3% of each period (0.375, 0.600 and 1.2 ns), hold
+uncertainty 50 ps, and cell and net delays are derated by 5% early and late.
+The slow corner is ss_100C_1v60 with maximum RC and the fast corner
+ff_n40C_1v95 with minimum RC. The SRAM has a typical view only (tt_025C_1v80),
+so its timing at ss and ff is an estimate, derated by 10%.
+
+The only clock-domain crossings are the APB request, the three signals back
+and the two resets. Each is bounded by ``set_max_delay -ignore_clock_latency``
+of one core period with ``set_false_path -hold``. There are no clock groups and
+no multicycle paths.
+
+Every flip-flop is a scan flip-flop. Chains hold at most 400 flip-flops (we aim
+at 350), each within one clock domain, stitched in placement order, and no
+chain ends on a synchronizer's first stage. Each partition brings its 16 chains
+to its own ports and the top brings every chain to the west edge. In ``shift``
+both clocks run at 40 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
+
+``mmtp_clock_gate`` wraps sky130_fd_sc_hd__sdlclkp with its test enable on
+``scan_en``. It gates the register file, the SRAM capture registers and the
+partition's refit and solver stages by their valid bits.
+
+Port budgets
+------------
+
+==================  ==========================  ===================
+ports               budget                      level
+==================  ==========================  ===================
+hit_*               input 5.6 ns                mmtp
+vec_*               output 6.2 ns               mmtp
+apb_p*              input and output 8 ns       mmtp
+scan_*, test_mode   40% of the shift period     mmtp
+cal_*, cfg_*        input 65% (8.109 ns)        gapfit
+fit_*               output 35% (4.366 ns)       gapfit
+==================  ==========================  ===================
+
+Every partition input and output is registered next to its pin, so the
+partition needs only the register's setup and clock-to-output inside, and the
+top keeps 65% of the period for the run from an SRAM capture register to the
+partition and the long run from a partition to the combiner. Top inputs are
+driven by sky130_fd_sc_hd__buf_4 and outputs drive 25 fF.
+
+Floorplan
+---------
+
+The die is about twice as wide as tall, with the collector and the sector
+logic on the south edge. APB, clocks, resets and scan enter on the west edge.
+
+* One column per gap, gap 0 at the west. Copy A sits above the south band,
+  copy B above copy A, and the gap's partition above copy B, so a hit crosses
+  the die once in the south band to reach its column and then runs north.
+* The SRAM is 683.1 x 416.5 um and blocks met1 to met4, so every north-south
+  signal runs in a channel beside the SRAMs. Columns are mirrored in pairs so
+  that like side pins (port 0 on the left, port 1 on the right) share a
+  channel.
+* Port-1 address registers sit at the foot of their SRAM, because addr1[8:7]
+  are on the bottom edge and addr1[6:2] low on the right side. Only addr1[1:0]
+  and csb1 run up the side.
+* Channel widths follow each channel's signal count at about 2 usable tracks
+  per um on met2 and met4: about 90 um between columns and 60 um at the die
+  edges, about 3.12 mm wide in all.
+* The vertical channels and the routing parts of the upper bands are placement
+  keep-outs, written as halos, because placed logic in a channel mouth makes
+  global routing overflow there. The top's cells go in the south band and in
+  strips along the SRAM pin edges, sized for 44% utilization of that area.
+* The four partitions are one abstract in one orientation, centered over the
+  SRAM row. The first outline, about 740 x 510 um, holds 17,000 cells at 50%.
+  Partition pins are all on its south edge.
+
+The south-edge pin order is the collector's and the sector logic's
+slot-major order, bit for bit from west to east: ``hit_data[0]`` to
+``hit_data[319]``, ``hit_bcid[0]`` to ``hit_bcid[11]``, ``hit_phase``, then
+``vec_valid`` and ``vec_data[0]`` to ``vec_data[63]`` at the east end. The
+committed pin list (flow/pins_south.txt) is the reference.
+
+Power
+-----
+
+The partition has met1 rails and its own met4 straps, with its supply pins on
+the straps. The top has met4 straps over its standard-cell areas and met5
+straps over everything, which reach the SRAM rings and the partition straps
+through via4. Static IR drop is limited to 3% per rail, shared as 1.5% inside
+the partition and 1.5% at the top. Each SRAM counts as 5 mW, an estimate.
+
+Sizes
+-----
+
+==========================================  ========
+unit                                        cells
+==========================================  ========
+gapfit: moments                             3,500
+gapfit: solver with two-lane divider        7,500
+gapfit: hit delay line                      1,500
+gapfit: residuals and drop                  3,500
+gapfit: output and control                  1,000
+top: hit capture and lookups                4,500
+top: register file, bridge, SRAM access     3,000
+top: combiner                               6,000
+top: scan and control                       500
+all levels, one pass                        82,000
+==========================================  ========
+
+These are the plan's estimates. The figures measured at each synthesis are
+in the runs table (runs/runs.rst).
