@@ -71,12 +71,14 @@ Findings
        bit and a counter.
      - ``phase`` (slip and stuck phase)
    * - R6
-     - t = 10, 10, 10, 700 and x = 100, 100, 100, 121 with the cut at 0:
-       truncation makes the lone hit the worst one, and the refit has three
-       equal times, so D = 0.
+     - t = 10, 10, 10, 700 and x = 100, 100, 100, 121 with the cut at 0.
+       With the specification's rounding all four residuals are 1, so the
+       lowest index is dropped. In this order the refit is valid. With the
+       lone hit first (t = 700, 10, 10, 10) it is the one dropped, and the
+       refit has three equal times, so D = 0.
      - moderate
      - A refit with D = 0 reports the first fit with the refit bit clear.
-     - ``drop``
+     - ``drop`` (both orders and the lone hit at index 1)
    * - R7
      - ``test_mode`` would be an unread input of gapfit, because its reset is
        already synchronized and its clock gates take ``scan_en``.

@@ -55,6 +55,7 @@ module gapfit_divider
   assign plus[0] = '0;
   assign minus[0] = '0;
   assign negative[0] = {in_intercept_negative, in_slope_negative};
+
   // A quotient saturates when it would need bit 15, that is when the dividend holds 32768 divisors.
   assign saturated[0] = {in_intercept_lost || (in_intercept_dividend[NUM_BITS-1:DIGITS] >= {1'b1, in_divisor}),
                          in_slope_lost || (in_slope_dividend[NUM_BITS-1:DIGITS] >= {1'b1, in_divisor})};

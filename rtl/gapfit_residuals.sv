@@ -4,21 +4,21 @@ module gapfit_residuals
 #(
   parameter int TAG_BITS = 3
 ) (
-  input  logic                               clk,
-  input  logic                               rst_n,
-  input  logic                               scan_en,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
-  input  logic [CUT_BITS-1:0]                cut,
-  input  logic [N_BITS-1:0]                  drop_minimum,   // max(3, m)
+  input  logic [CUT_BITS-1:0]                   cut,
+  input  logic [N_BITS-1:0]                     drop_minimum, // max(3, m)
 
   // fit under test, with its hits in the same cycle
-  input  logic                               in_valid,
-  input  logic                               in_refit,
-  input  logic [N_BITS-1:0]                  in_n,
-  input  logic [TAG_BITS-1:0]                in_tag,
+  input  logic                                  in_valid,
+  input  logic                                  in_refit,
+  input  logic [N_BITS-1:0]                     in_n,
+  input  logic [TAG_BITS-1:0]                   in_tag,
   input  logic [2*SLOTS-1:0]                    in_excluded,
-  input  logic signed [Q_BITS-1:0]           in_slope,
-  input  logic signed [Q_BITS-1:0]           in_intercept,
+  input  logic signed [Q_BITS-1:0]              in_slope,
+  input  logic signed [Q_BITS-1:0]              in_intercept,
   input  logic [2*SLOTS-1:0]                    first_valid,
   input  logic [2*SLOTS-1:0][X_BITS-1:0]        first_x,
   input  logic [2*SLOTS-1:0][T_BITS-1:0]        first_t,
@@ -29,21 +29,21 @@ module gapfit_residuals
   input  logic [2*SLOTS-1:0][T_BITS-1:0]        second_t,
 
   // moments of the fit, from its store
-  output logic [TAG_BITS-1:0]                read_tag,
-  input  logic signed [SX_BITS-1:0]          read_sx,
-  input  logic signed [ST_BITS-1:0]          read_st,
-  input  logic signed [SXT_BITS-1:0]         read_sxt,
-  input  logic [STT_BITS-1:0]                read_stt,
+  output logic [TAG_BITS-1:0]                   read_tag,
+  input  logic signed [SX_BITS-1:0]             read_sx,
+  input  logic signed [ST_BITS-1:0]             read_st,
+  input  logic signed [SXT_BITS-1:0]            read_sxt,
+  input  logic [STT_BITS-1:0]                   read_stt,
 
   // fit to report, reduced by the dropped hit when there is a refit
-  output logic                               out_valid,
-  output logic                               out_refit,
-  output logic [$clog2(2*SLOTS)-1:0]          out_dropped,
-  output logic [N_BITS-1:0]                  out_n,
-  output logic signed [SX_BITS-1:0]          out_sx,
-  output logic signed [ST_BITS-1:0]          out_st,
-  output logic signed [SXT_BITS-1:0]         out_sxt,
-  output logic [STT_BITS-1:0]                out_stt
+  output logic                                  out_valid,
+  output logic                                  out_refit,
+  output logic [$clog2(2*SLOTS)-1:0]            out_dropped,
+  output logic [N_BITS-1:0]                     out_n,
+  output logic signed [SX_BITS-1:0]             out_sx,
+  output logic signed [ST_BITS-1:0]             out_st,
+  output logic signed [SXT_BITS-1:0]            out_sxt,
+  output logic [STT_BITS-1:0]                   out_stt
 );
 
   localparam int HITS = 2 * SLOTS;
@@ -51,38 +51,32 @@ module gapfit_residuals
   localparam int R_BITS = X_BITS + 4;                  // 19-bit signed residual
 
   // RESIDUALS
-  // The product stays in carry-save form, and floor(p / 1024) is taken by an
-  // arithmetic shift after the sum. Subtracting it uses the ceiling of the
-  // negated product instead, so that one adder serves each sign.
-  localparam int SCALED_BITS = R_BITS + SLOPE_FRAC;   // residual times 1024
-  localparam logic [SCALED_BITS-1:0] ROUND = (1 << SLOPE_FRAC) - 1;
+  // Each sign of r has its own adder, so no negation follows them.
+  localparam int PRODUCT_BITS = Q_BITS + T_BITS;
 
   logic [HITS-1:0][R_BITS-1:0] size;
 
   for (genvar i = 0; i < HITS; i++) begin : gen_hit
-    logic [SCALED_BITS-1:0]        product_sum;
-    logic [SCALED_BITS-1:0]        product_carry;
-    logic signed [SCALED_BITS-1:0] position;
-    logic signed [SCALED_BITS-1:0] origin;
-    logic [SCALED_BITS-1:0]        above;
-    logic [SCALED_BITS-1:0]        below;
+    logic signed [PRODUCT_BITS-1:0] product;
+    logic signed [R_BITS-1:0]       offset;
+    logic signed [R_BITS-1:0]       above;
+    logic signed [R_BITS-1:0]       below;
 
     gapfit_multiplier #(
-      .A_BITS (SCALED_BITS - T_BITS),
+      .A_BITS (Q_BITS),
       .B_BITS (T_BITS)
     ) u_slope_t (
-      .a       ((SCALED_BITS-T_BITS)'(in_slope)),
+      .a       (in_slope),
       .b       (first_t[i]),
-      .sum     (product_sum),
-      .carry   (product_carry),
-      .product ()
+      .sum     (),
+      .carry   (),
+      .product (product)
     );
 
-    assign position = SCALED_BITS'($signed(first_x[i])) <<< SLOPE_FRAC;
-    assign origin = SCALED_BITS'(in_intercept) <<< SLOPE_FRAC;
-    assign above = position - origin + ROUND - product_sum - product_carry;
-    assign below = origin - position + product_sum + product_carry;
-    assign size[i] = above[SCALED_BITS-1] ? below[SCALED_BITS-1:SLOPE_FRAC] : above[SCALED_BITS-1:SLOPE_FRAC];
+    assign offset = R_BITS'(product >>> SLOPE_FRAC);
+    assign above = R_BITS'($signed(first_x[i])) - R_BITS'(in_intercept) - offset;
+    assign below = R_BITS'(in_intercept) + offset - R_BITS'($signed(first_x[i]));
+    assign size[i] = above[R_BITS-1] ? below : above;
   end
 
   // TIME REFERENCES
@@ -182,8 +176,11 @@ module gapfit_residuals
     end
   end
 
-  // Pairs are compared with the lower index on the left, so a tie keeps the
-  // lower index at every level.
+  // Pairs are compared first, and then every two of the four winners at
+  // once. The later hit must be strictly larger to win, so that a tie goes
+  // to the lower index.
+  localparam int PAIRS = HITS / 2;
+
   logic [HIT_INDEX_BITS-1:0] worst;
   logic [R_BITS-1:0]         worst_size;
   logic [X_BITS-1:0]         worst_position;
@@ -191,41 +188,62 @@ module gapfit_residuals
   logic                      spread;
 
   always_comb begin
-    logic [HITS-1:0]                     level_valid;
-    logic [HITS-1:0][R_BITS-1:0]         level_size;
-    logic [HITS-1:0][HIT_INDEX_BITS-1:0] level_index;
-    logic [HITS-1:0][X_BITS-1:0]         level_x;
-    logic [HITS-1:0][T_BITS-1:0]         level_t;
-    logic [HITS-1:0]                     level_spread;
+    logic [PAIRS-1:0]                     pair_valid;
+    logic [PAIRS-1:0][R_BITS-1:0]         pair_size;
+    logic [PAIRS-1:0][HIT_INDEX_BITS-1:0] pair_index;
+    logic [PAIRS-1:0][X_BITS-1:0]         pair_x;
+    logic [PAIRS-1:0][T_BITS-1:0]         pair_t;
+    logic [PAIRS-1:0]                     pair_spread;
+    logic [PAIRS*PAIRS-1:0]               later_wins;       // entry first * PAIRS + later
+    logic [PAIRS-1:0]                     winner;
 
-    for (int i = 0; i < HITS; i++) begin
-      level_valid[i] = candidate[i];
-      level_size[i] = size_q[i];
-      level_index[i] = HIT_INDEX_BITS'(i);
-      level_x[i] = second_x[i];
-      level_t[i] = second_t[i];
-      level_spread[i] = spread_without[i];
+    for (int p = 0; p < PAIRS; p++) begin
+      logic right;
+
+      right = candidate[2*p+1] && (!candidate[2*p] || (size_q[2*p+1] > size_q[2*p]));
+      pair_valid[p] = candidate[2*p] || candidate[2*p+1];
+      pair_size[p] = right ? size_q[2*p+1] : size_q[2*p];
+      pair_index[p] = HIT_INDEX_BITS'(right ? 2 * p + 1 : 2 * p);
+      pair_x[p] = right ? second_x[2*p+1] : second_x[2*p];
+      pair_t[p] = right ? second_t[2*p+1] : second_t[2*p];
+      pair_spread[p] = right ? spread_without[2*p+1] : spread_without[2*p];
     end
-    for (int level = 1; level <= HIT_INDEX_BITS; level++) begin
-      for (int i = 0; i < HITS / 2; i++) begin
-        logic right;
 
-        if (i < (HITS >> level)) begin
-          right = level_valid[2*i+1] && (!level_valid[2*i] || (level_size[2*i+1] > level_size[2*i]));
-          level_valid[i] = level_valid[2*i] || level_valid[2*i+1];
-          level_size[i] = right ? level_size[2*i+1] : level_size[2*i];
-          level_index[i] = right ? level_index[2*i+1] : level_index[2*i];
-          level_x[i] = right ? level_x[2*i+1] : level_x[2*i];
-          level_t[i] = right ? level_t[2*i+1] : level_t[2*i];
-          level_spread[i] = right ? level_spread[2*i+1] : level_spread[2*i];
+    later_wins = '0;
+    for (int first = 0; first < PAIRS; first++) begin
+      for (int later = 0; later < PAIRS; later++) begin
+        if (later > first) begin
+          later_wins[first*PAIRS+later] = pair_valid[later]
+                                     && (!pair_valid[first] || (pair_size[later] > pair_size[first]));
         end
       end
     end
-    worst = level_index[0];
-    worst_size = level_size[0];
-    worst_position = level_x[0];
-    worst_time = level_t[0];
-    spread = level_spread[0];
+
+    for (int p = 0; p < PAIRS; p++) begin
+      winner[p] = 1'b1;
+      for (int other = 0; other < PAIRS; other++) begin
+        if (other < p) begin
+          winner[p] = winner[p] && later_wins[other*PAIRS+p];
+        end else if (other > p) begin
+          winner[p] = winner[p] && !later_wins[p*PAIRS+other];
+        end
+      end
+    end
+
+    worst = '0;
+    worst_size = '0;
+    worst_position = '0;
+    worst_time = '0;
+    spread = 1'b0;
+    for (int p = 0; p < PAIRS; p++) begin
+      if (winner[p]) begin
+        worst = worst | pair_index[p];
+        worst_size = worst_size | pair_size[p];
+        worst_position = worst_position | pair_x[p];
+        worst_time = worst_time | pair_t[p];
+        spread = spread | pair_spread[p];
+      end
+    end
   end
 
   // WORST HIT REGISTER

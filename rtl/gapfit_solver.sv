@@ -30,7 +30,8 @@ module gapfit_solver
   // PRODUCTS
   // Booth digits come from the shorter operand of each product.
   logic [D_BITS:0]             n_stt;
-  logic [2*ST_BITS-2:0]        st_st;
+  logic [D_BITS-1:0]           st_st_sum;
+  logic [D_BITS-1:0]           st_st_carry;
   logic signed [NS_BITS:0]     n_sxt;
   logic signed [NS_BITS-1:0]   sx_st;
   logic signed [NUM_BITS:0]    sx_stt;
@@ -40,12 +41,13 @@ module gapfit_solver
   assign n_sxt = $signed({1'b0, in_n}) * in_sxt;
 
   gapfit_square #(
-    .BITS (ST_BITS)
+    .BITS  (ST_BITS),
+    .WIDTH (D_BITS)
   ) u_st_st (
     .value  (in_st),
-    .sum    (),
-    .carry  (),
-    .square (st_st)
+    .sum    (st_st_sum),
+    .carry  (st_st_carry),
+    .square ()
   );
 
   gapfit_multiplier #(
@@ -109,7 +111,7 @@ module gapfit_solver
 
   always_ff @(posedge product_clk) begin
     product_data <= {in_n, in_data};
-    determinant <= D_BITS'(n_stt) - D_BITS'(st_st);
+    determinant <= D_BITS'(n_stt) - st_st_sum - st_st_carry;
     n_sxt_low <= NS_BITS'(n_sxt);
     sx_st_low <= sx_st;
     sx_stt_low <= NUM_BITS'(sx_stt);
