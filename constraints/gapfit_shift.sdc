@@ -1,0 +1,33 @@
+# CLK_CORE
+set period 40.0
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST
+# Every flip-flop shifts, and the clock gates are held open by their test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+
+set_input_delay {*}$core_clock -max [expr {0.40 * $period}] [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_clock -max [expr {0.40 * $period}] [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
+
+set_input_delay {*}$core_clock -max [expr {0.65 * $period}] [get_ports {cal_* cfg_* rst_core_n}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {cal_* cfg_* rst_core_n}]
+set_output_delay {*}$core_clock -max [expr {0.35 * $period}] [get_ports fit_*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports fit_*]

@@ -1,0 +1,291 @@
+source flow/settings.tcl
+set_thread_count 8
+
+# DESIGN
+read_lefs
+read_libraries $slow_corner
+read_verilog $build_dir/1_synth.v
+link_design $level
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLIP-FLOPS
+set_dft_config -max_length $scan_flops_max_length -clock_mixing no_mix
+scan_replace
+
+# MACROS BY GAP
+# Gap g owns u_lookup<g>.u_ram_a and u_ram_b and the partition u_gapfit<g>.
+set sram_master [[ord::get_db] findMaster $sram]
+set partition_master [[ord::get_db] findMaster gapfit]
+array set sram_inst {}
+array set partition_inst {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {$master eq $sram_master} {
+    if {![regexp {u_lookup(\d+)\.u_ram_([ab])\.} $name -> gap copy]} {
+      utl::error FLW 1 "SRAM $name is not in a gap's lookup"
+    }
+    set sram_inst($gap,$copy) $inst
+  } elseif {$master eq $partition_master} {
+    if {![regexp {u_gapfit(\d+)$} $name -> gap]} {
+      utl::error FLW 2 "partition $name carries no gap number"
+    }
+    set partition_inst($gap) $inst
+  } else {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set gaps [array size partition_inst]
+if {$gaps != 4 || [array size sram_inst] != 2 * $gaps} {
+  utl::error FLW 3 "expected 4 partitions and 8 SRAMs, found $gaps and [array size sram_inst]"
+}
+
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+utl::info FLW 10 [format "SRAM %.2f x %.2f um, partition %.2f x %.2f um, top cells %.0f um2 after scan replacement" \
+  $sram_width $sram_height $partition_width $partition_height $cell_area]
+
+proc snap {value pitch {offset 0.0}} {
+  expr {$offset + round(($value - $offset) / $pitch) * $pitch}
+}
+
+proc snap_up {value pitch {offset 0.0}} {
+  expr {$offset + ceil(($value - $offset) / $pitch - 1e-9) * $pitch}
+}
+
+# CHANNELS
+# Each column sends about 165 signals past its SRAMs: three corrected lanes of
+# 27 bits, one raw lane of 20, cfg 20, fit 41 back, phase, readback and control.
+# A column splits them over its two side channels, and each SRAM side adds its
+# own pins (10 on the port-0 side, 8 on the port-1 side). At 2 usable tracks
+# per um on met2 and met4 a channel between two columns needs about 90 um
+# (2 x 83 + 20 signals) and a channel at the die edge about 45 um. The edge
+# channels are widened to 60 um because the west one also carries the top's
+# own scan wires down from the west pins to the south band.
+set edge_channel 60.0
+set column_channel 90.0
+
+# Partition channels carry no signal, since every partition pin is on its
+# south edge, so the partitions sit 10 um apart. Beside the partition row each
+# die edge keeps at least 65 um, where the 146 test wires from the west pins
+# run down to the pin strip (at 33 um, global routing overflowed over the
+# corner of partition 0).
+set partition_channel 10.0
+set partition_edge 65.0
+set partition_pitch [expr {$partition_width + $partition_channel}]
+
+# A partition wider than an SRAM column spreads the columns with it, so that
+# each gap's SRAMs stay under its partition.
+set column_pitch [expr {max($sram_width + $column_channel, $partition_pitch)}]
+set sram_row [expr {($gaps - 1) * $column_pitch + $sram_width}]
+set partition_row [expr {($gaps - 1) * $partition_pitch + $partition_width}]
+set die_width [snap_up [expr {max($sram_row + 2 * $edge_channel, $partition_row + 2 * $partition_edge)}] $site_width]
+
+# BANDS
+# The south band holds the pins' registers, the lanes to every column, copy A's
+# port-0 and port-1 registers at its foot, the register file and the combiner.
+# Along each SRAM pin edge lies a strip for that edge's registers:
+#   A top, 6 rows: 32 port-1 capture registers and one lane's correction
+#   B foot, 12 rows: B's address, data and mask registers, its port-0 capture
+#     registers and the slot 2 correction (about 130 flip-flops, 250 gates)
+#   B top, 6 rows: as A top
+# The strips are about twice what their cells need at 44%, so that the lanes
+# turning in from the channels find horizontal tracks above the cells.
+# Under the partitions 18 rows stay free of cells: about 100 lanes from each
+# side channel fan out there to the partition's south pins, 50 um at 2 tracks
+# per um on met1 and met3.
+set sram_halo [expr {2 * $row_height}]
+set top_strip [expr {6 * $row_height}]
+set foot_strip [expr {12 * $row_height}]
+set pin_strip [expr {18 * $row_height}]
+
+# An SRAM top edge 0.8 um above a multiple of 6.9 um routed, where offsets of
+# 2.5 and 3.6 um overflowed.
+set edge_grid 6.9
+set sram_top_offset 0.8
+
+# DIE SIZE
+# The top's cells are placed at 44% of the area left free by macros, halos and
+# keep-outs. Free area is the south band across the core plus three strips per
+# column, so
+#   south band = (placed area / 0.44 - gaps x sram_width x (2 top + foot)) / core width
+# For 178,000 um2 of placed cells (14,000 cells) and a 740 x 510 um partition
+# this gives 3122 x 1569 um, the specification's first estimate.
+#
+# The die is fixed from the first synthesis of the complete top: 31,758 cells,
+# 249,297 um2 after scan replacement, placed at 335,982 um2 with taps and
+# repair (x1.35) in this flow with the partition's own views. A later netlist
+# keeps this die, and a warning asks for a new derivation once its area moves
+# by more than 10%.
+set first_synthesis_area 249297.0
+set first_placed_area 335982.0
+set utilization_target 0.44
+if {abs($cell_area / $first_synthesis_area - 1.0) > 0.10} {
+  utl::warn FLW 14 [format "top cells are %.0f um2, %.0f%% off the first synthesis; derive the die again" \
+    $cell_area [expr {100.0 * ($cell_area / $first_synthesis_area - 1.0)}]]
+}
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set strip_area [expr {$gaps * $sram_width * (2 * $top_strip + $foot_strip)}]
+set free_area [expr {$first_placed_area / $utilization_target}]
+set south_band [expr {max(10 * $row_height, ($free_area - $strip_area) / $core_width)}]
+
+# Copy A's top edge goes to the nearest point of that grid, so the south band
+# stays within 3.5 um of its derived height.
+set core_bottom $core_margin_y
+set sram_a_y [expr {[snap [expr {$core_bottom + $south_band + $sram_halo + $sram_height - $sram_top_offset}] $edge_grid] + $sram_top_offset - $sram_height}]
+set sram_b_y [expr {[snap_up [expr {$sram_a_y + 2 * $sram_height + 2 * $sram_halo + $top_strip + $foot_strip - $sram_top_offset}] $edge_grid] + $sram_top_offset - $sram_height}]
+set pin_strip_y [expr {$sram_b_y + $sram_height + $sram_halo + $top_strip}]
+set core_top [snap_up [expr {$pin_strip_y + $pin_strip + $partition_height}] $row_height $core_bottom]
+set partition_y [expr {$core_top - $partition_height}]
+set die_height [expr {$core_top + $core_margin_y}]
+set south_band [expr {$sram_a_y - $sram_halo - $core_bottom}]
+
+set free_area [expr {$core_width * $south_band + $gaps * $sram_width * ($sram_b_y - $sram_a_y - $sram_height - 2 * $sram_halo + $top_strip)}]
+utl::info FLW 11 [format "south band %.2f um, free area %.0f um2, %.1f%% planned for %.0f um2 of placed cells" \
+  $south_band $free_area [expr {100 * $first_placed_area / $free_area}] $first_placed_area]
+utl::info FLW 12 [format "die %.2f x %.2f um, column pitch %.2f um, partition pitch %.2f um" \
+  $die_width $die_height $column_pitch $partition_pitch]
+utl::info FLW 13 [format "SRAM tops at %.2f and %.2f um, partitions from %.2f to the core top at %.2f um" \
+  [expr {$sram_a_y + $sram_height}] [expr {$sram_b_y + $sram_height}] $partition_y $core_top]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] $core_top]
+source $platform_dir/make_tracks.tcl
+set_routing_layers -signal met1-$top_routing_layer($level) -clock met3-$top_routing_layer($level)
+
+# MACRO PLACEMENT
+# SRAM columns are mirrored in pairs so that like side pins share a channel:
+# port 0 pins face each other between gaps 1 and 2, port 1 pins between gaps
+# 0 and 1 and between gaps 2 and 3.
+proc place_fixed {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu / 5) * 5}] [expr {round($y * $dbu / 5) * 5}]
+  $inst setPlacementStatus FIRM
+}
+
+set row_center [expr {$die_width / 2.0}]
+for {set gap 0} {$gap < $gaps} {incr gap} {
+  set orient [expr {$gap % 2 ? "MY" : "R0"}]
+  set x [snap [expr {$row_center + ($gap - ($gaps - 1) / 2.0) * $column_pitch - $sram_width / 2.0}] $site_width $core_margin_x]
+  place_fixed $sram_inst($gap,a) $x $sram_a_y $orient
+  place_fixed $sram_inst($gap,b) $x $sram_b_y $orient
+  set x [snap [expr {$row_center + ($gap - ($gaps - 1) / 2.0) * $partition_pitch - $partition_width / 2.0}] $site_width $core_margin_x]
+  place_fixed $partition_inst($gap) $x $partition_y R0
+}
+
+# HALOS AND KEEP-OUTS
+set halo_dbu [expr {round($sram_halo * $dbu)}]
+foreach key [array names sram_inst] {
+  $sram_inst($key) setHalo $halo_dbu $halo_dbu $halo_dbu $halo_dbu 0
+}
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# The vertical channels, the rows beside the partitions and the pin strip under
+# them are soft blockages: global placement keeps logic out of the channel
+# mouths, where routing overflowed, while repair buffers stay legal there.
+proc keep_out {x1 y1 x2 y2} {
+  global dbu block
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+}
+
+set core_left $core_margin_x
+set core_right [expr {$die_width - $core_margin_x}]
+set channel_bottom [expr {$sram_a_y - $sram_halo}]
+set channel_left $core_left
+for {set gap 0} {$gap < $gaps} {incr gap} {
+  set bbox [$sram_inst($gap,a) getBBox]
+  keep_out $channel_left $channel_bottom [expr {[$bbox xMin] / double($dbu)}] $pin_strip_y
+  set channel_left [expr {[$bbox xMax] / double($dbu)}]
+}
+keep_out $channel_left $channel_bottom $core_right $pin_strip_y
+keep_out $core_left $pin_strip_y $core_right $core_top
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell
+
+# PINS
+# The south edge follows the collector's slot-major order, bit for bit, as
+# listed in flow/pins_south.txt, spread evenly on met2 tracks.
+set list_file [open flow/pins_south.txt]
+set south_pins {}
+foreach line [split [read $list_file] "\n"] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend south_pins $line
+  }
+}
+close $list_file
+
+suppress_message PPL 70
+set met2_pitch 0.46
+set met2_offset 0.23
+set south_step [expr {floor(($core_right - $core_left) / [llength $south_pins] / $met2_pitch) * $met2_pitch}]
+set x [snap [expr {$row_center - $south_step * ([llength $south_pins] - 1) / 2.0}] $met2_pitch $met2_offset]
+foreach name $south_pins {
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 20 "flow/pins_south.txt names $name, which mmtp does not have"
+  }
+  place_pin -pin_name $name -layer met2 -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + $south_step}]
+}
+
+# The west edge takes the bus interface, clocks and resets across the south
+# band, where the register file and bridge sit, and the test pins across the
+# partitions, which hold 64 of the 72 chains. Pins facing an SRAM would have to
+# detour through the edge channel, since the SRAM blocks met3.
+proc bus_bits {pattern} {
+  global block
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name]} {
+      regexp {\[(\d+)\]$} $name -> index
+      lappend bits [list $index $name]
+    }
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+
+set bus_pins {}
+foreach port {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr clk_core apb_clk rst_core_n apb_rst_n} {
+  if {[$block findBTerm $port] ne "NULL"} {
+    lappend bus_pins $port
+  } else {
+    lappend bus_pins {*}[bus_bits "$port\\\[*\\\]"]
+  }
+}
+set test_pins [list scan_en test_mode {*}[bus_bits {scan_in\[*\]}] {*}[bus_bits {scan_out\[*\]}]]
+
+set placed [concat $south_pins $bus_pins $test_pins]
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $placed [$bterm getName]] < 0 && [[$bterm getNet] getSigType] ne "POWER" && [[$bterm getNet] getSigType] ne "GROUND"} {
+    utl::error FLW 21 "port [$bterm getName] has no place on the die edge"
+  }
+}
+
+set met3_pitch 0.68
+set met3_offset 0.34
+proc place_west {names bottom top} {
+  global met3_pitch met3_offset
+  set step [expr {floor(($top - $bottom) / [llength $names] / $met3_pitch) * $met3_pitch}]
+  set y [snap [expr {($bottom + $top) / 2.0 - $step * ([llength $names] - 1) / 2.0}] $met3_pitch $met3_offset]
+  foreach name $names {
+    place_pin -pin_name $name -layer met3 -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
+}
+place_west $bus_pins $core_bottom $channel_bottom
+place_west $test_pins [expr {$sram_b_y + $sram_height + $sram_halo}] $core_top
+
+write_db $build_dir/2_floorplan.odb

@@ -1,0 +1,50 @@
+source flow/settings.tcl
+set_thread_count 8
+
+read_libraries $slow_corner
+read_db $build_dir/3_pdn.odb
+read_sdc constraints/${level}_func.sdc
+
+# The flow leaves the test pins free, so that shift paths get hold repair later.
+# The sign-off modes hold them by case analysis.
+foreach port {scan_en test_mode} {
+  if {[llength [get_ports -quiet $port]]} {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal met1-$top_routing_layer($level) -clock met3-$top_routing_layer($level)
+
+# GLOBAL PLACEMENT
+buffer_ports -buffer_cell [lindex $port_buffer 0]
+global_placement -timing_driven -routability_driven -density $place_density($level)
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+# A tie cell beside some cells breaks npc.2, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+detailed_placement
+optimize_mirroring
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+sta::redirect_file_begin $build_dir/4_place_timing.rpt
+report_design_area
+report_wns -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+write_db $build_dir/4_place.odb

@@ -1,0 +1,42 @@
+include = "signoff/gapfit.limits.toml"
+design = "designs/gapfit.json"
+
+[files]
+synth = "build/gapfit/1_synth.v"
+odb = "build/gapfit/4_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gapfit_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gapfit_shift.sdc"]
+
+# The bench tests the partition inside the top, which holds the SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# Port budgets: inputs and outputs are registered next to their pins
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 25.0
+[[timing.port]]
+name = ["cal_*", "cfg_*", "rst_core_n"]
+input_pct = [0, 65]
+[[timing.port]]
+name = ["fit_*"]
+output_pct = [0, 35]
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones at the floorplan, and the chains are stitched after placement"

@@ -1,0 +1,67 @@
+include = "signoff/mmtp.limits.toml"
+design = "designs/mmtp.json"
+
+[files]
+synth = "build/mmtp/1_synth.v"
+odb = "build/mmtp/4_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mmtp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mmtp_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "gapfit"
+lef = "build/gapfit/gapfit.lef"
+lib = { slow = "build/gapfit/gapfit_ss_100C_1v60.lib", typical = "build/gapfit/gapfit_tt_025C_1v80.lib", fast = "build/gapfit/gapfit_ff_n40C_1v95.lib" }
+
+# No cell drives the SRAM's address and mask pins within 0.04 ns at the slow corner
+[[timing.macro_pin]]
+name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets at ss_100C_1v60; they are held to the SDC's 1.0 ns"
+
+# Crossings between apb_clk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request"]
+reason = "four-phase request into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.link_busy", "u_regs.alive"]
+reason = "acknowledge, busy and reset state back to the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_data", "u_apb_bridge.held_write"]
+reason = "held from before the request until the acknowledge, and read by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_regs.error"]
+reason = "held in the core until the request falls, and read by the bridge only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "apb_rst_n"]
+reason = "asserted asynchronously and released through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "apb_rst_n"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets in scan shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones at the floorplan, and the chains are stitched after placement"
