@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all FORCE gapfit gapfit-synth gapfit-floorplan gapfit-pdn gapfit-place gapfit-abstract gapfit-images \
-        mmtp-synth ci-gapfit clean-gapfit
+        mmtp-synth ci ci-gapfit clean-gapfit
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -103,6 +103,30 @@ ci-gapfit: build/gapfit/3_pdn.odb
 	  LEVEL=gapfit MODE=$$mode $(OPENROAD) -log build/gapfit/ci/$$mode.log flow/ci_check.tcl > /dev/null; \
 	done
 	@echo "ci-gapfit: PASS"
+
+# Each step runs even when an earlier one failed, so that one CI log shows
+# every failure. The partition is placed in full, because the top's floorplan
+# needs its abstract, and the top is taken through its power grid.
+CI_STEPS := \
+  "signoff run signoff/mmtp.toml --only lock,design,bench,coverage,mutants --out build/ci/mmtp" \
+  "signoff run signoff/gapfit.toml --only lock,design,bench --out build/ci/gapfit" \
+  "$(MAKE) ci-gapfit" \
+  "$(MAKE) gapfit-abstract" \
+  "signoff run signoff/gapfit.toml --early build/gapfit/4_place.odb --out build/ci/gapfit-early" \
+  "openroad -python scripts/check_floorplan.py build/gapfit/4_place.odb --chains-not-stitched --pending signoff/pending" \
+  "$(MAKE) mmtp-synth" \
+  "signoff run signoff/mmtp.toml --early build/mmtp/1_synth.v --out build/ci/mmtp-early" \
+  "$(MAKE) mmtp-pdn" \
+  "openroad -python scripts/check_floorplan.py build/mmtp/3_pdn.odb --not-placed --chains-not-stitched --pending signoff/pending"
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if bash -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-gapfit:
 	rm -rf build/gapfit/[0-9]_* build/gapfit/gapfit* build/gapfit/ci

@@ -72,8 +72,9 @@ the ``fit_*`` pins 24 cycles after the first half, and held for two cycles.
 
 With ``cal_readback`` = 1 in cycle c, the word ``{cal_x[3][5:0], cal_t[2],
 cal_x[2]}`` (32 bits) appears as ``{fit_intercept, fit_slope}`` with
-``fit_readback`` = 1 in cycle c + 2, for one cycle. Readback happens only
-while the core is drained, when every fit is invalid.
+``fit_readback`` = 1 in cycle c + 2, for one cycle. Lanes 2 and 3 do not count
+as hits in a cycle with ``cal_readback`` = 1. Readback happens only while the
+core is drained, when every fit is invalid.
 
 Registers
 ---------

@@ -43,7 +43,8 @@ bits    field     meaning
 A slot with valid low is empty and is ignored. A hit with valid high whose
 parity bit differs from the XOR of bits 18:0 has a parity error. It is dropped,
 counted in ``PARITY_ERRORS`` and sets the parity-error flag of its crossing's
-vector. Parity is not checked on empty slots. ``hit_bcid`` is taken in the
+vector, whether or not its strip is dead. Parity is not checked on empty
+slots. ``hit_bcid`` is taken in the
 first cycle of a crossing and ignored in the second.
 
 Within one gap, hit index ``i = 4*h + s`` numbers the eight slots of a crossing
@@ -115,8 +116,8 @@ saturated to the range -32767 to 32767:
 * ``intercept = sat(trunc(Ni / D))``, 16 bits signed, in 1/16 strip, the
   position at t = 0.
 
-A result is saturated when the true quotient lies outside that range, and the
-fit's overflow bit is then set. A division by D = 0 is never used.
+A quotient is saturated when its truncated value lies outside that range, and
+the fit's overflow bit is then set. A division by D = 0 is never used.
 
 Let ``m = max(2, MIN_HITS)``. A fit is valid when ``n >= m`` and ``D != 0``.
 Otherwise the gap is reported invalid.
@@ -145,7 +146,8 @@ reported with the refit bit set.
 
 With ``REJECT_PASSES`` = 2 the same rule is applied once more to the fit
 reported by the first pass, through a second residual stage and a second
-solver. The shipped design has ``REJECT_PASSES`` = 1.
+solver. If that refit has D = 0, the first pass's result is reported as it
+was, refit bit included. The shipped design has ``REJECT_PASSES`` = 1.
 
 Gap result
 ~~~~~~~~~~
@@ -283,8 +285,8 @@ saves about 70 signals in every channel. Copy A is read in the south band.
 
 A core reset that arrives during a calibration write lets the write finish in
 both copies or in neither. No other word changes. To make that hold, the SRAM
-address, data and mask registers and the lane data registers that carry copy
-B's write data take no reset. The access sequencer and the chip-select and
+address and data registers and the lane data registers that carry copy B's
+write data take no reset, and the write mask is constant. The access sequencer and the chip-select and
 write-enable registers are reset by a copy of the core reset whose assertion
 and release are both synchronized to ``clk_core``, so every SRAM input changes
 only after a clock edge, and the two copies' enables change on the same edge.

@@ -104,6 +104,7 @@ if {$mode eq "func"} {
   if {!$failures} {
     source $platform_dir/setRC.tcl
     global_placement -density $place_density($level)
+    write_db $build_dir/ci/global_place.odb
   }
 
   # Cells are not yet legal after global placement, so the grid is checked for its own shapes.

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / $target_utilization}]
+set core_area [expr {$cell_area * $placement_growth / $target_utilization}]
 set core_width [expr {ceil(sqrt($core_area * $outline_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -118,12 +118,14 @@ set sram_top_offset 0.8
 # this gives 3122 x 1569 um, the specification's first estimate.
 #
 # The die is fixed from the first synthesis of the complete top: 31,758 cells,
-# 249,297 um2 after scan replacement, placed at 335,982 um2 with taps and
-# repair (x1.35) in this flow with the partition's own views. A later netlist
-# keeps this die, and a warning asks for a new derivation once its area moves
-# by more than 10%.
+# 249,297 um2 after scan replacement. Run T1 sized the south band for 388,578 um2
+# of placed cells, placed 335,982 um2 and met timing at 37.8%. Run T2 sized it
+# for 335,982 um2, and the thinner band drove timing repair up to 428,000 um2
+# (WNS -5.2 ns, 55.4%). The band is now sized for T1's placed area with 7% more
+# for repair. A later netlist keeps this die, and a warning asks for a new
+# derivation once its area moves by more than 10%.
 set first_synthesis_area 249297.0
-set first_placed_area 335982.0
+set first_placed_area 360000.0
 set utilization_target 0.44
 if {abs($cell_area / $first_synthesis_area - 1.0) > 0.10} {
   utl::warn FLW 14 [format "top cells are %.0f um2, %.0f%% off the first synthesis; derive the die again" \

@@ -29,6 +29,9 @@ set site unithd
 set site_width 0.46
 set row_height 2.72
 set target_utilization 0.50
+# Timing repair and taps added 14% to the partition's cells from the netlist to
+# placement (run G2), so its outline is sized for the placed area.
+set placement_growth 1.14
 set outline_aspect [expr {740.0 / 510.0}]
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]

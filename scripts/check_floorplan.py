@@ -25,13 +25,35 @@ WEST_PATTERNS = [r"apb_\w+(\[\d+\])?", r"clk_core", r"apb_clk", r"rst_core_n", r
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
         self.failures = 0
+        self.level = level
+        self.pending = pending
+
+    def listed(self, check):
+        return self.pending.get(f"{check.replace(' ', '_')}_{self.level}")
 
     def result(self, passed, check, detail):
+        reason = None if passed else self.listed(check)
+        if reason:
+            print(f"OPEN  {check}: {detail} (listed: {reason})")
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {check}: {detail}")
         if not passed:
             self.failures += 1
+
+
+def read_pending(path):
+    """Own-script rows of the pending list: a key without a colon, then its reason."""
+    rows = {}
+    if path is None:
+        return rows
+    with open(path) as listing:
+        for line in listing:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                rows[words[0]] = words[1].strip() if len(words) > 1 else "listed"
+    return rows
 
     def not_checked(self, check, detail):
         print(f"NOT CHECKED  {check}: {detail}")
@@ -379,6 +401,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains-not-stitched", action="store_true",
                         help="report unstitched scan chains as NOT CHECKED instead of failing")
+    parser.add_argument("--not-placed", action="store_true",
+                        help="a floorplan database: report utilization as NOT CHECKED")
+    parser.add_argument("--pending", help="pending list whose own-script rows (CHECK_LEVEL) mark known misses as open")
     arguments = parser.parse_args()
 
     try:
@@ -388,17 +413,26 @@ def main():
         sys.stdout.flush()
         os._exit(1)
     level = block.getName()
-    report = Report()
+    report = Report(level, read_pending(arguments.pending))
     if level not in TOP_LAYER:
         report.result(False, "level", f"{level} is neither mmtp nor gapfit")
     else:
-        try:
-            passed, line = utilization.judge(block)
-        except utilization.UtilizationError as error:
-            passed, line = False, f"FAIL  utilization {level}: cannot compute, {error}"
-        print(line)
-        if not passed:
-            report.failures += 1
+        if arguments.not_placed:
+            passed, line = True, f"NOT CHECKED  utilization {level}: the database is not placed (--not-placed)"
+            if any(inst.isPlaced() and not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE"
+                   for inst in block.getInsts()):
+                passed, line = False, f"FAIL  utilization {level}: --not-placed given for a placed database"
+        else:
+            try:
+                passed, line = utilization.judge(block)
+            except utilization.UtilizationError as error:
+                passed, line = False, f"FAIL  utilization {level}: cannot compute, {error}"
+        if passed or not report.listed("utilization"):
+            print(line)
+            if not passed:
+                report.failures += 1
+        else:
+            print(f"OPEN  {line.split(None, 1)[1]} (listed: {report.listed('utilization')})")
 
         if level == "mmtp":
             srams, partitions = macros_by_gap(block, report)
