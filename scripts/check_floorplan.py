@@ -42,6 +42,12 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def not_checked(self, check, detail):
+        print(f"NOT CHECKED  {check}: {detail}")
+
+    def not_applicable(self, check, detail):
+        print(f"N/A  {check}: {detail}")
+
 
 def read_pending(path):
     """Own-script rows of the pending list: a key without a colon, then its reason."""
@@ -54,12 +60,6 @@ def read_pending(path):
             if words and not words[0].startswith("#") and ":" not in words[0]:
                 rows[words[0]] = words[1].strip() if len(words) > 1 else "listed"
     return rows
-
-    def not_checked(self, check, detail):
-        print(f"NOT CHECKED  {check}: {detail}")
-
-    def not_applicable(self, check, detail):
-        print(f"N/A  {check}: {detail}")
 
 
 def box(shape):
