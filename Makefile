@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all FORCE gapfit gapfit-synth gapfit-floorplan gapfit-pdn gapfit-place gapfit-abstract gapfit-images \
-        mmtp-synth ci ci-gapfit clean-gapfit
+        mmtp-synth ci ci-gapfit run-pictures clean-gapfit
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -127,6 +127,19 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Pictures for runs/, taken from the latest databases. Cells show only from
+# about 2000 pixels across the top.
+RUN_PICTURES := gapfit:2_floorplan:floorplan:700 gapfit:4_place:place:700 \
+  mmtp:2_floorplan:floorplan:900 mmtp:4_place:place:2000
+
+run-pictures:
+	for entry in $(RUN_PICTURES); do \
+	  IFS=: read level stage name width <<< "$$entry"; \
+	  DATABASE=build/$$level/$$stage.odb WIDTH=$$width PICTURE=runs/pictures/$${level}_$$name.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -log build/$$level/picture_$$name.log flow/picture.tcl > /dev/null; \
+	  test -s runs/pictures/$${level}_$$name.png; \
+	done
 
 clean-gapfit:
 	rm -rf build/gapfit/[0-9]_* build/gapfit/gapfit* build/gapfit/ci

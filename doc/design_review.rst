@@ -51,7 +51,8 @@ Findings
      - Channels and the routing parts of the upper bands are placement
        keep-outs, and the top's cells go in the south band and strips along
        the SRAM pin edges, sized at 44%.
-     - Utilization script on the placed top (runs record).
+     - Utilization script on the placed top: 40.5% in run T3, listed as a
+       miss until the final placement
    * - R4
      - A core reset 0.05 ns before the edge at which the SRAM samples a write
        moves the asynchronously cleared address inside the setup window, and

@@ -383,8 +383,8 @@ driven by sky130_fd_sc_hd__buf_4 and outputs drive 25 fF.
 Floorplan
 ---------
 
-The die is about twice as wide as tall, with the collector and the sector
-logic on the south edge. APB, clocks, resets and scan enter on the west edge.
+The die is about twice as wide as tall (4416.00 x 1874.08 um in run T3),
+with the collector and the sector logic on the south edge. APB, clocks, resets and scan enter on the west edge.
 
 * One column per gap, gap 0 at the west. Copy A sits above the south band,
   copy B above copy A, and the gap's partition above copy B, so a hit crosses
@@ -397,15 +397,20 @@ logic on the south edge. APB, clocks, resets and scan enter on the west edge.
   are on the bottom edge and addr1[6:2] low on the right side. Only addr1[1:0]
   and csb1 run up the side.
 * Channel widths follow each channel's signal count at about 2 usable tracks
-  per um on met2 and met4: about 90 um between columns and 60 um at the die
-  edges, about 3.12 mm wide in all.
+  per um on met2 and met4: at least 90 um between columns and 60 um at the die
+  edges. With the partition at its measured width, the partitions set the
+  column pitch instead, and the SRAM channels come out wider than that.
 * The vertical channels and the routing parts of the upper bands are placement
   keep-outs, written as halos, because placed logic in a channel mouth makes
   global routing overflow there. The top's cells go in the south band and in
   strips along the SRAM pin edges, sized for 44% utilization of that area.
 * The four partitions are one abstract in one orientation, centered over the
-  SRAM row. The first outline, about 740 x 510 um, holds 17,000 cells at 50%.
-  Partition pins are all on its south edge.
+  SRAM row, 10 um apart (the limit is 35 um), with 65 um at each die edge for
+  the test wires. Partition pins are all on its south edge.
+* The plan's outline was about 740 x 510 um for 17,000 cells at 50%. The
+  first synthesis gave 51,989 cells, and timing repair and taps add 14% in
+  placement, so the outline is sized for 1.14 times the netlist's area at 50%:
+  1063.98 x 739.84 um (run G3).
 
 The south-edge pin order is the collector's and the sector logic's
 slot-major order, bit for bit from west to east: ``hit_data[0]`` to
@@ -425,20 +430,24 @@ the partition and 1.5% at the top. Each SRAM counts as 5 mW, an estimate.
 Sizes
 -----
 
-==========================================  ========
-unit                                        cells
-==========================================  ========
-gapfit: moments                             3,500
-gapfit: solver with two-lane divider        7,500
-gapfit: hit delay line                      1,500
-gapfit: residuals and drop                  3,500
-gapfit: output and control                  1,000
-top: hit capture and lookups                4,500
-top: register file, bridge, SRAM access     3,000
-top: combiner                               6,000
-top: scan and control                       500
-all levels, one pass                        82,000
-==========================================  ========
+=======================================  ========  ===========================
+unit                                     planned   first synthesis (Y1, Y2)
+=======================================  ========  ===========================
+gapfit: moments                          3,500     5,543 [1]_
+gapfit: solver with two-lane divider     7,500     15,616 [1]_
+gapfit: hit delay line and moment store  1,500     2,109 [1]_
+gapfit: residuals and drop               3,500     11,229 [1]_
+gapfit: output and control               1,000     466 [1]_
+gapfit, whole, as the flow maps it                 51,989
+top, own logic                           14,000    32,312
+all levels, one pass                     82,000    240,268
+=======================================  ========  ===========================
 
-These are the plan's estimates. The figures measured at each synthesis are
-in the runs table (runs/runs.rst).
+.. [1] From a synthesis that keeps the hierarchy, with ABC's default script
+   (34,964 cells in all). The flow's delay-oriented mapping adds buffers and
+   inverters, so its totals are higher.
+
+The plan underestimated the multipliers of the moments, numerators and
+residuals, and the combiner's. The partition's outline, the die and the
+channel widths follow from these figures. Runs are listed in the runs table
+(runs/runs.rst).

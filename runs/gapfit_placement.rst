@@ -29,8 +29,8 @@ path, and the product starts from a register. G2, on that RTL:
 
 The worst path of G2 is ``entry_st[0]`` to ``u_solver.st_sxt_low[33]`` (31
 levels), then the moment products and the residual magnitude. All 170 port
-registers sit in an 8-row band along the south edge
-(runs/pictures/gapfit_place_registers.png).
+registers sit in an 8-row band along the south edge, as a picture of the
+registers alone showed.
 
 G3: outline for the placed area
 -------------------------------
@@ -38,14 +38,25 @@ G3: outline for the placed area
 G2 placed at 56.6% of its core, against the specification's 50%. Timing-driven
 placement added 6,626 buffers (37,600 um2) and the taps 1.6 points, so the
 outline, sized at 50% of the netlist's area, came out 14% small. G3 sizes the
-outline for the netlist's area times 1.14.
+outline for the netlist's area times 1.14 and places at 51.1%:
+
+::
+
+   PASS  utilization gapfit 51.1% (target 50% +-3): cells 392790 um2 over free 768892 um2
+   wns max -0.461
+   u_moments.product_xt[74]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   11.812   12.273   -0.461 (VIOLATED)
+
+The larger outline spread the moments' x*t multiplier, which is again the
+worst path, 0.41 ns worse than in G2 but inside the limit of -0.62 ns.
+Splitting that product over the two cycles that the moments stage has is the
+RTL fix if the clock tree and routing take the margin.
 
 =====  ====================  ==========  =========  ========  ===========
 run    outline (um)          cells       WNS (ns)   TNS (ns)  utilization
 =====  ====================  ==========  =========  ========  ===========
 G1     1004.18 x 699.04      51,323      -0.542     -3.754    56%
 G2     996.82 x 693.60       51,989      -0.047     -0.168    56.6%
-G3     1063.98 x 739.84      51,989      G3_WNS     G3_TNS    G3_UTIL
+G3     1063.98 x 739.84      51,989      -0.461     -0.916    51.1%
 =====  ====================  ==========  =========  ========  ===========
 
 Not checked

@@ -51,14 +51,28 @@ and the band's depth is derived from the placed area at 44%.
   Repair then raised the placed area to about 428,000 um2 (55.4%).
 
 T3 sizes the band for 360,000 um2, T1's placed area with 7% for repair, on
-the partition of run G3.
+the partition of run G3 (1063.98 x 739.84 um). The band is 146 um deep and the
+die 4416.00 x 1874.08 um. Timing met within the limit, and the worst paths
+are the combiner's multiply stages again:
+
+::
+
+   wns max -0.017
+   u_combiner.product_zdist[3][25]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   11.802   11.819   -0.017 (VIOLATED)
+   FAIL  utilization mmtp 40.5% (target 44% +-3): cells 340035 um2 over free 840205 um2
+
+The top reads 40.5%, 0.5 points under the band that the floorplan check
+allows. We keep this die for now, because the clock tree, hold repair and
+routing repair still add cells (several points at this size), and a thinner
+band is what broke T2. The figure is listed in signoff/pending and is judged
+again at the final placement.
 
 =====  =====================  ==========  =========  ========  ===========
 run    die (um)               top cells   WNS (ns)   TNS (ns)  utilization
 =====  =====================  ==========  =========  ========  ===========
 T1     4154.72 x 1849.60      31,758      -0.038     -0.060    37.8%
 T2     4147.36 x 1819.68      32,312      -5.209     -475.4    55.4%
-T3     T3_DIE                 32,312      T3_WNS     T3_TNS    T3_UTIL
+T3     4416.00 x 1874.08      32,312      -0.017     -0.017    40.5%
 =====  =====================  ==========  =========  ========  ===========
 
 Not checked

@@ -15,10 +15,10 @@ Y1     gapfit  synthesis                                                    312,
 Y2     mmtp    synthesis                                                    224,515        runs/first_synthesis.rst
 G1     gapfit  placement          -0.542     -3.754                         383,565        runs/gapfit_placement.rst
 G2     gapfit  placement          -0.047     -0.168                         381,906        runs/gapfit_placement.rst
-G3     gapfit  placement          G3_WNS     G3_TNS                         G3_AREA        runs/gapfit_placement.rst
+G3     gapfit  placement          -0.461     -0.916                         392,790        runs/gapfit_placement.rst
 T1     mmtp    placement          -0.038     -0.060                         335,982        runs/mmtp_placement.rst
 T2     mmtp    placement          -5.209     -475.4                         about 428,000  runs/mmtp_placement.rst
-T3     mmtp    placement          T3_WNS     T3_TNS                         T3_AREA        runs/mmtp_placement.rst
+T3     mmtp    placement          -0.017     -0.017                         340,035        runs/mmtp_placement.rst
 =====  ======  =================  =========  ========  ====  ========  ===  =============  ==========================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -28,5 +28,4 @@ Pictures
 --------
 
 * runs/pictures/gapfit_floorplan.png and gapfit_place.png (run G3)
-* runs/pictures/gapfit_place_registers.png, the port registers (run G2)
 * runs/pictures/mmtp_floorplan.png and mmtp_place.png (run T3)

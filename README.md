@@ -18,12 +18,13 @@ work.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed, ss_100C_1v60 | 12.475 ns, WNS no worse than -0.62 ns at this stage | gapfit G3_WNS ns, mmtp T3_WNS ns (placement parasitics, ideal clocks) | G3, T3 |
+| core clock, placed, ss_100C_1v60 | 12.475 ns, WNS no worse than -0.62 ns at this stage | gapfit -0.461 ns, mmtp -0.017 ns (placement parasitics, ideal clocks) | G3, T3 |
 | latency, pins to pins | at most 36 cycles | 34 cycles | bench workload |
 | throughput | one vector per crossing | 2,163 vectors for 2,163 crossings, interval 2 cycles | bench workload |
-| partition utilization | 50% | G3_UTIL | G3 |
-| top utilization | 44% | T3_UTIL | T3 |
+| partition utilization | 50% | 51.1% | G3 |
+| top utilization | 44% | 40.5% (listed miss) | T3 |
 | channels between partitions | at most 35 um | 10.12 um | T3 |
+| die, partition outline | about twice as wide as tall | die 4416.00 x 1874.08 um, partition 1063.98 x 739.84 um | T3, G3 |
 | cells, gapfit | ceiling 34,000 (1.5 times at sign-off) | 51,989 (about 50,930 without buffers and ties) | Y1 |
 | cells, top | ceiling 28,000 (1.5 times at sign-off) | 32,312 | Y2 |
 | coverage | 90% of lines and branches | 99.2% lines, 97.8% branches | bench |
@@ -73,8 +74,10 @@ link to a cache folder, and a fresh checkout starts empty.
 Every known miss stands in signoff/pending. Today these are the project's own
 checks that do not exist yet or cannot run before routing and scan stitching:
 scan chain lengths and the shift simulation, the four-state reset run, flat
-timing, and the partition budgets at every instance. The floorplan check
-reports unstitched chains as NOT CHECKED.
+timing, and the partition budgets at every instance, and the top's placed
+utilization (40.5% against 44%). The floorplan check reports unstitched chains
+as NOT CHECKED. Both levels are far above the plan's cell estimates (run
+records Y1 and Y2), which sets the larger die.
 
 ## Documents
 
