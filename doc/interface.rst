@@ -2,7 +2,7 @@ Sarnen-MMTP interface
 =====================
 
 This note gives what is seen at the ports and registers of ``mmtp`` and
-``gapfit``. Formats and arithmetic are in the specification (doc/spec.rst).
+``gapfit``. Formats and arithmetic are in the Sarnen-MMTP specification.
 
 Top-level ports
 ---------------

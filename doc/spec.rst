@@ -10,7 +10,7 @@ copies, one per quadruplet.
 The design has two levels. The top level ``mmtp`` holds the hit capture, eight
 calibration SRAMs, the register file and APB bridge, the chamber combiner and
 four instances of the hardened partition ``gapfit``, one per gap. Ports and
-registers are listed in the interface notes (doc/interface.rst). This document
+registers are listed in the Sarnen-MMTP interface notes. This document
 owns every number that verification needs.
 
 Normal operation
@@ -269,7 +269,7 @@ once the last taken crossing's vector has left, at most two cycles after its
 
 The core is busy while run is 1, while run is in effect, or until it has
 drained. While busy, calibration reads and writes and writes to every register
-but ``CTRL`` are refused (doc/interface.rst). A restart therefore always
+but ``CTRL`` are refused (interface notes, Access rules). A restart therefore always
 begins on an empty pipeline with settings that cannot change under a crossing.
 
 Calibration access
@@ -449,5 +449,5 @@ all levels, one pass                     82,000    240,268
 
 The plan underestimated the multipliers of the moments, numerators and
 residuals, and the combiner's. The partition's outline, the die and the
-channel widths follow from these figures. Runs are listed in the runs table
-(runs/runs.rst).
+channel widths follow from these figures, and each run that measured them is
+recorded in Runs.

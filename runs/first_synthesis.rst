@@ -1,5 +1,5 @@
 First synthesis of both levels (runs Y1 and Y2)
-==============================================
+===============================================
 
 The first synthesis of the complete RTL decides ``REJECT_PASSES`` and fixes
 the partition outline and the die. Both levels were synthesized by

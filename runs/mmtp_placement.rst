@@ -10,8 +10,8 @@ so every path through it is an estimate.
 Floorplan
 ---------
 
-The partition came out about 1,000 um wide instead of 740 um (runs/first
-synthesis record), so the column pitch is set by the partitions, the SRAM
+The partition came out about 1,000 um wide instead of 740 um (First synthesis
+of both levels), so the column pitch is set by the partitions, the SRAM
 channels are about 320 um wide and the die about 4.15 mm. The partitions sit
 10 um apart. A trial of the floorplan, with the top's netlist and a
 port-only partition of the planned 740 x 510 um outline, overflowed in global

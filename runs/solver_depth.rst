@@ -1,5 +1,5 @@
 Solver depth at the slow corner (runs S1 and S2)
-===============================================
+================================================
 
 The solver was the first unit synthesized, because the latency rule holds the
 divider to six stages and the quotient widths (16 bits signed, saturated) were

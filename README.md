@@ -32,8 +32,8 @@ work.
 | APB 50 MHz, hold at ff_n40C_1v95, static IR drop, DRC, LVS | as specified | not run yet | |
 
 Figures rest on the SRAM's typical-only view wherever a path touches an SRAM,
-so those are estimates. The run records are in runs/ (runs/runs.rst lists
-them).
+so those are estimates. The run records are in the runs folder, with the
+table of runs.
 
 ## Test command
 
@@ -53,8 +53,9 @@ project's floorplan check on both levels. It ends with a line
 The project needs the machine's `signoff` command, which is the project's
 sign-off (only SIGNOFF PASS is signed off), and Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3, GNU make and the
-sky130A PDK with its SRAM macros ($PDK_ROOT). `.ci/run` installs make, Tcl and
-Xvfb from Debian's packages when they are missing.
+sky130A PDK with its SRAM macros ($PDK_ROOT). `.ci/run` installs make from
+Debian's packages when it is missing, and stops when one of the other tools is
+not there.
 
 ## Building
 
@@ -81,8 +82,9 @@ records Y1 and Y2), which sets the larger die.
 
 ## Documents
 
-* doc/spec.rst: the specification, with formats, pipeline, floorplan and
+* Sarnen-MMTP specification (doc/spec.rst): formats, pipeline, floorplan and
   clocking.
-* doc/interface.rst: ports, registers, access rules and behaviour at resets.
-* doc/design_review.rst: the review's findings and the test or run that
-  covers each.
+* Sarnen-MMTP interface (doc/interface.rst): ports, registers, access rules
+  and behaviour at resets.
+* Design review (doc/design_review.rst): the review's findings and the test or
+  run that covers each.
