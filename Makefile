@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all FORCE gapfit gapfit-synth gapfit-floorplan gapfit-pdn gapfit-place gapfit-abstract gapfit-images \
-        mmtp-synth ci ci-gapfit run-pictures clean-gapfit
+        mmtp-synth ci ci-gapfit run-pictures clean-gapfit reset-four-state
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -110,6 +110,7 @@ ci-gapfit: build/gapfit/3_pdn.odb
 CI_STEPS := \
   "signoff run signoff/mmtp.toml --only lock,design,bench,coverage,mutants --out build/ci/mmtp" \
   "signoff run signoff/gapfit.toml --only lock,design,bench --out build/ci/gapfit" \
+  "$(MAKE) reset-four-state" \
   "$(MAKE) ci-gapfit" \
   "$(MAKE) gapfit-abstract" \
   "signoff run signoff/gapfit.toml --early build/gapfit/4_place.odb --out build/ci/gapfit-early" \
@@ -127,6 +128,9 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+reset-four-state:
+	scripts/reset_four_state.sh
 
 # Pictures for runs/, taken from the latest databases. Cells show only from
 # about 2000 pixels across the top.

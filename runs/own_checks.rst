@@ -43,6 +43,30 @@ Power grid script (flow/mmtp_pdn.tcl)
 Removing the SRAM grid stopped it with PSM-0069, and a partition abstract with
 met5 obstructions stopped it with PDN-0006.
 
+Four-state reset run (scripts/reset_four_state.sh)
+--------------------------------------------------
+
+Icarus simulates the whole top with unknown SRAM contents, holds every input
+at 0, releases both resets and checks 400 cycles of each clock. On the RTL it
+passes in about 2.5 s. Broken copies of one file each, given through
+``RESET_FOUR_STATE_FILES``:
+
+===================================================  =========================================
+broken input                                         result
+===================================================  =========================================
+combiner without the reset of ``vec_valid``          ``vec_valid    UNKNOWN on 5 of 800 edges``
+                                                     and FAIL
+bridge without the reset of its refusal flag         ``apb_pready   UNKNOWN on 5 of 800 edges``,
+                                                     the same for ``apb_pslverr``, and FAIL
+bench with a 1 us watchdog                           ``FAIL, watchdog at 1000.000 ns``
+file list naming a missing file                      ``reset_four_state: FAIL, compile``
+===================================================  =========================================
+
+``apb_prdata`` has no reset, because the interface gives it as valid with
+``apb_pready``, so the run fails on an unknown bit of it only while
+``apb_pready`` is 1. With the bus idle that part covers no edge. Outputs are
+not checked while a reset is asserted.
+
 Pending list and floorplan-stage options
 ----------------------------------------
 

@@ -42,7 +42,8 @@ bash .ci/run
 ```
 
 It installs what it needs, then runs `make ci`: `signoff run` on the sources
-of the top (lock, design, bench, coverage, mutants) and of the partition, the
+of the top (lock, design, bench, coverage, mutants) and of the partition, a
+four-state Icarus run in which no control output is unknown after reset, the
 partition through global placement with its checks of constraints, macros and
 supplies, its placement and abstract, early sign-off of both levels, and the
 project's floorplan check on both levels. It ends with a line
@@ -74,8 +75,8 @@ link to a cache folder, and a fresh checkout starts empty.
 
 Every known miss stands in signoff/pending. Today these are the project's own
 checks that do not exist yet or cannot run before routing and scan stitching:
-scan chain lengths and the shift simulation, the four-state reset run, flat
-timing, and the partition budgets at every instance, and the top's placed
+scan chain lengths and the shift simulation, flat timing, and the partition
+budgets at every instance, and the top's placed
 utilization (40.5% against 44%). The floorplan check reports unstitched chains
 as NOT CHECKED. Both levels are far above the plan's cell estimates (run
 records Y1 and Y2), which sets the larger die.
