@@ -47,7 +47,8 @@ four-state Icarus run in which no control output is unknown after reset, the
 partition through global placement with its checks of constraints, macros and
 supplies, its placement and abstract, early sign-off of both levels, and the
 project's floorplan check on both levels. It ends with a line
-`ci: N passed, N failed`.
+`ci: N passed, N failed`, and took 23 minutes from an empty build folder on
+the 15-core machine it was written on.
 
 ## Tools
 
