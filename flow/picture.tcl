@@ -1,5 +1,3 @@
-# Small pictures for the run records: macros, keep-outs and placed cells, with
-# supplies, rows and taps hidden.
 read_db $::env(DATABASE)
 save_image -width $::env(WIDTH) \
   -display_option {Nets/Power false} \
