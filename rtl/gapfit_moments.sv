@@ -25,9 +25,12 @@ module gapfit_moments
   localparam int LANE_N_BITS = $clog2(SLOTS + 1);
 
   // LANE PRODUCTS
-  // An empty lane is cleared before its products.
+  // The products of an empty lane are cleared after the multipliers, not at
+  // their operands, so that the lane mask stays off the multiplier's path.
   logic [SLOTS-1:0][X_BITS-1:0]  x;
   logic [SLOTS-1:0][T_BITS-1:0]  t;
+  logic [SLOTS-1:0][XT_BITS-1:0] full_xt;
+  logic [SLOTS-1:0][TT_BITS-1:0] full_tt;
   logic [SLOTS-1:0][XT_BITS-1:0] xt;
   logic [SLOTS-1:0][TT_BITS-1:0] tt;
 
@@ -39,21 +42,24 @@ module gapfit_moments
       .A_BITS (X_BITS),
       .B_BITS (T_BITS)
     ) u_xt (
-      .a       (x[s]),
-      .b       (t[s]),
+      .a       (in_x[s]),
+      .b       (in_t[s]),
       .sum     (),
       .carry   (),
-      .product (xt[s])
+      .product (full_xt[s])
     );
 
     gapfit_square #(
       .BITS (T_BITS)
     ) u_tt (
-      .value  (t[s]),
+      .value  (in_t[s]),
       .sum    (),
       .carry  (),
-      .square (tt[s])
+      .square (full_tt[s])
     );
+
+    assign xt[s] = in_valid[s] ? full_xt[s] : '0;
+    assign tt[s] = in_valid[s] ? full_tt[s] : '0;
   end
 
   logic [LANE_N_BITS-1:0]     lane_n;
