@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+REPAIR_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLOW_COMMON := flow/settings.tcl
 
 all: gapfit-abstract mmtp-synth
@@ -137,13 +138,37 @@ build/$(1)/6_cts.odb: build/$(1)/6_cts.stamp
 	@grep -E '^(wns|tns|worst slack)' build/$(1)/6_cts_timing.rpt
 
 build/$(1)/7_route.stamp: build/$(1)/6_cts.odb $(2) FORCE
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/route.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON))
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/route.tcl flow/route_layers.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON))
 
 build/$(1)/7_route.odb: build/$(1)/7_route.stamp
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/7_route.log flow/route.tcl > /dev/null
-	@grep -E '^(wns|tns|worst slack)' build/$(1)/7_route_timing.rpt
+	@grep -E 'DRT-0199' build/$(1)/7_route.log | tail -1
 
-build/$(1)/8_final.stamp: build/$(1)/7_route.odb $(3) FORCE
+build/$(1)/7_eco.stamp: build/$(1)/7_route.odb $(2) FORCE
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/eco.tcl flow/extract.tcl flow/report.tcl flow/route_layers.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON))
+
+build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
+	database=build/$(1)/7_route.odb; \
+	for round in 1 2; do \
+	  for corner in $$(REPAIR_CORNERS); do \
+	    LEVEL=$(1) CORNER=$$$$corner DATABASE=$$$$database SPEF=build/$(1)/7_eco_$$$${round}_$$$${corner}.spef \
+	      $$(OPENROAD) -log build/$(1)/7_extract_$$$${round}_$$$${corner}.log flow/extract.tcl > /dev/null; \
+	  done; \
+	  LEVEL=$(1) INPUT=$$$$database SPEF=build/$(1)/7_eco_$$$$round OUTPUT=build/$(1)/7_eco_$$$$round.odb \
+	    $$(OPENROAD) -log build/$(1)/7_eco_$$$$round.log flow/eco.tcl > /dev/null; \
+	  grep -E '^eco:' build/$(1)/7_eco_$$$$round.log; \
+	  database=build/$(1)/7_eco_$$$$round.odb; \
+	done; \
+	cp $$$$database build/$(1)/7_eco.odb
+	for corner in $$(CORNERS); do \
+	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/7_eco.odb SPEF=build/$(1)/7_eco_$$$$corner.spef \
+	    $$(OPENROAD) -log build/$(1)/7_extract_$$$$corner.log flow/extract.tcl > /dev/null; \
+	done
+	LEVEL=$(1) SPEF=build/$(1)/7_eco REPORT=build/$(1)/7_eco_timing.rpt \
+	  $$(OPENROAD) -log build/$(1)/7_eco_report.log flow/report.tcl > /dev/null
+	@grep -E '^(wns|tns|worst slack)' build/$(1)/7_eco_timing.rpt
+
+build/$(1)/8_final.stamp: build/$(1)/7_eco.odb $(3) FORCE
 	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/final.tcl flow/gds.py $$(FLOW_COMMON))
 
 build/$(1)/8_final.odb build/$(1)/8_final.gds &: build/$(1)/8_final.stamp
@@ -153,8 +178,9 @@ build/$(1)/8_final.odb build/$(1)/8_final.gds &: build/$(1)/8_final.stamp
 $(1)-scan: build/$(1)/5_scan.odb
 $(1)-cts: build/$(1)/6_cts.odb
 $(1)-route: build/$(1)/7_route.odb
+$(1)-eco: build/$(1)/7_eco.odb
 $(1)-final: build/$(1)/8_final.gds
-.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-scan $(1)-cts $(1)-route $(1)-eco $(1)-final
 endef
 
 PYTHON_EXE ?= python3
@@ -283,8 +309,8 @@ signoff:
 
 # Pictures for runs/, taken from the latest databases. Cells show only from
 # about 2000 pixels across the top.
-RUN_PICTURES := gapfit:2_floorplan:floorplan:700 gapfit:4_place:place:700 \
-  mmtp:2_floorplan:floorplan:900 mmtp:4_place:place:2000
+RUN_PICTURES := gapfit:2_floorplan:floorplan:700 gapfit:4_place:place:700 gapfit:8_final:final:700 \
+  mmtp:2_floorplan:floorplan:900 mmtp:4_place:place:2000 mmtp:8_final:final:900
 
 run-pictures:
 	for entry in $(RUN_PICTURES); do \
@@ -294,10 +320,8 @@ run-pictures:
 	  test -s runs/pictures/$${level}_$$name.png; \
 	done
 
-# Congestion maps of the global routes, from the router's own data. The top's
-# global route overflows (run T5), so its map is taken from the tree's
-# database after five rounds of overflow removal.
-CONGESTION_PICTURES := gapfit:7_1_global:900:100 mmtp:6_cts:2000:5
+# Congestion maps of the global routes, from the router's own data.
+CONGESTION_PICTURES := gapfit:7_1_global:900:100 mmtp:7_1_global:2000:100
 
 congestion-pictures:
 	for entry in $(CONGESTION_PICTURES); do \

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count 8
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 
 # FILL
 # Fill cells carry only the rails, so they go in after routing.

@@ -26,7 +26,7 @@ read_db $database
 # write_timing_model counts the clock port's driving cell into every arc,
 # so the views come from a copy of the SDC without drivers.
 # STAGE is place, cts or final: the views of the last two have a clock tree,
-# and the final one is extracted.
+# and the final one reads the routed partition's extracted parasitics.
 set stage $::env(STAGE)
 if {$stage ne "place"} {
   set ::clock_tree_built 1
@@ -48,8 +48,7 @@ if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
 if {$stage eq "final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_spef $build_dir/7_eco_$corner.spef
 } else {
   estimate_parasitics -placement
 }

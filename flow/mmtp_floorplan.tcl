@@ -83,9 +83,8 @@ set column_channel 90.0
 
 # Partition channels carry no signal, since every partition pin is on its
 # south edge, so the partitions sit 10 um apart. Beside the partition row each
-# die edge keeps at least 65 um, where the 146 test wires from the west pins
-# run down to the pin strip (at 33 um, global routing overflowed over the
-# corner of partition 0).
+# die edge keeps at least 65 um (at 33 um, with the test wires running down
+# beside partition 0, global routing overflowed over its corner).
 set partition_channel 10.0
 set partition_edge 65.0
 set partition_pitch [expr {$partition_width + $partition_channel}]
@@ -98,43 +97,59 @@ set partition_row [expr {($gaps - 1) * $partition_pitch + $partition_width}]
 set die_width [snap_up [expr {max($sram_row + 2 * $edge_channel, $partition_row + 2 * $partition_edge)}] $site_width]
 
 # BANDS
-# The south band holds the pins' registers, the lanes to every column, copy A's
-# port-0 and port-1 registers at its foot, the register file and the combiner.
+# The south region holds the pins' registers, the lanes to every column, copy
+# A's port-0 and port-1 registers at its foot, the register file and the
+# combiner.
 # Along each SRAM pin edge lies a strip for that edge's registers:
 #   A top, 6 rows: 32 port-1 capture registers and one lane's correction
-#   B foot, 12 rows: B's address, data and mask registers, its port-0 capture
+#   B foot, 22 rows: B's address, data and mask registers, its port-0 capture
 #     registers and the slot 2 correction (about 130 flip-flops, 250 gates)
 #   B top, 6 rows: as A top
-# The strips are about twice what their cells need at 44%, so that the lanes
-# turning in from the channels find horizontal tracks above the cells.
-# Under the partitions 18 rows stay free of cells: about 100 lanes from each
-# side channel fan out there to the partition's south pins, 50 um at 2 tracks
-# per um on met1 and met3.
+# B's foot held about 59,000 um2 of cells in 12 rows (66%). With 18 rows the
+# last two overflowing gcells of the global route lay at its edge.
 set sram_halo [expr {2 * $row_height}]
 set top_strip [expr {6 * $row_height}]
-set foot_strip [expr {12 * $row_height}]
-set pin_strip [expr {18 * $row_height}]
+set foot_strip [expr {22 * $row_height}]
+
+# Rows kept free of cells for horizontal routing. Between the SRAMs of a
+# pair, 16 rows separate A's top strip from B's foot, where the lanes from
+# both channels spread to 107 pins along 540 um. Under the partitions 40 rows
+# stay free: every partition's 110 cal lanes fan out there from the channels
+# and its fit bits leave, and the 128 partition scan wires run along it from
+# the west pins, about 300 signals at the busiest point.
+set pair_keep_out [expr {16 * $row_height}]
+set pin_strip [expr {40 * $row_height}]
 
 # An SRAM top edge 0.8 um above a multiple of 6.9 um routed, where offsets of
 # 2.5 and 3.6 um overflowed.
 set edge_grid 6.9
 set sram_top_offset 0.8
 
+# SOUTH REGION
+# With all cells in one band 146 um deep (run T5), 7,000 nets of the top
+# spanned 200 um to 1 mm, mostly along the band, and routing overflowed along
+# all of it. The south region is now deeper than its cells need. A band along
+# the south edge holds the pins' registers and their parity trees, and above
+# it a bay under each channel holds the rest. The region under each SRAM
+# column, with 45 um (an edge channel's width) on either side, is kept out, so
+# that the wires crossing the die and the lanes from the channels find free
+# tracks on every layer. The bays stand in the channels' x range below copy A,
+# so the channels above stay kept out.
+set band_rows 20
+set side_keep_out 45.0
+
 # DIE SIZE
 # The top's cells are placed at 44% of the area left free by macros, halos and
-# keep-outs. Free area is the south band across the core plus three strips per
-# column, so
-#   south band = (placed area / 0.44 - gaps x sram_width x (2 top + foot)) / core width
-# For 178,000 um2 of placed cells (14,000 cells) and a 740 x 510 um partition
-# this gives 3122 x 1569 um, the specification's first estimate.
-#
+# keep-outs: the band, the bays and three strips per column. The band's depth
+# is fixed, so the bays take the rest:
+#   bay depth = (placed area / 0.44 - strips - band) / total bay width
 # The die is fixed from the first synthesis of the complete top: 31,758 cells,
 # 249,297 um2 after scan replacement. Run T1 sized the south band for 388,578 um2
 # of placed cells, placed 335,982 um2 and met timing at 37.8%. Run T2 sized it
 # for 335,982 um2, and the thinner band drove timing repair up to 428,000 um2
-# (WNS -5.2 ns, 55.4%). The band is now sized for T1's placed area with 7% more
-# for repair. A later netlist keeps this die, and a warning asks for a new
-# derivation once its area moves by more than 10%.
+# (WNS -5.2 ns, 55.4%). The free area is sized for T1's placed area with 7%
+# more for repair. A later netlist keeps this die, and a warning asks for a
+# new derivation once its area moves by more than 10%.
 set first_synthesis_area 249297.0
 set first_placed_area 360000.0
 set utilization_target 0.44
@@ -143,22 +158,29 @@ if {abs($cell_area / $first_synthesis_area - 1.0) > 0.10} {
     $cell_area [expr {100.0 * ($cell_area / $first_synthesis_area - 1.0)}]]
 }
 set core_width [expr {$die_width - 2 * $core_margin_x}]
+set edge_channel_width [expr {($core_width - $sram_row) / 2.0}]
+set bay_width [expr {($gaps - 1) * ($column_pitch - $sram_width - 2 * $side_keep_out) + 2 * ($edge_channel_width - $side_keep_out)}]
 set strip_area [expr {$gaps * $sram_width * (2 * $top_strip + $foot_strip)}]
-set free_area [expr {$first_placed_area / $utilization_target}]
-set south_band [expr {max(10 * $row_height, ($free_area - $strip_area) / $core_width)}]
+set south_band [expr {$band_rows * $row_height}]
+set bay_depth [expr {($first_placed_area / $utilization_target - $strip_area - $core_width * $south_band) / $bay_width}]
+set bay_depth [snap_up $bay_depth $row_height]
 
-# Copy A's top edge goes to the nearest point of that grid, so the south band
-# stays within 3.5 um of its derived height.
+# Copy A's top edge goes to the nearest point of that grid, and the bays take
+# up the difference.
 set core_bottom $core_margin_y
-set sram_a_y [expr {[snap [expr {$core_bottom + $south_band + $sram_halo + $sram_height - $sram_top_offset}] $edge_grid] + $sram_top_offset - $sram_height}]
-set sram_b_y [expr {[snap_up [expr {$sram_a_y + 2 * $sram_height + 2 * $sram_halo + $top_strip + $foot_strip - $sram_top_offset}] $edge_grid] + $sram_top_offset - $sram_height}]
+set band_top [expr {$core_bottom + $south_band}]
+set sram_a_y [expr {[snap [expr {$band_top + $bay_depth + $sram_halo + $sram_height - $sram_top_offset}] $edge_grid] + $sram_top_offset - $sram_height}]
+set bay_depth [expr {$sram_a_y - $sram_halo - $band_top}]
+set pair_keep_out_y [expr {$sram_a_y + $sram_height + $sram_halo + $top_strip}]
+set sram_b_y [expr {[snap_up [expr {$pair_keep_out_y + $pair_keep_out + $foot_strip + $sram_halo + $sram_height - $sram_top_offset}] $edge_grid] + $sram_top_offset - $sram_height}]
+set foot_y [expr {$sram_b_y - $sram_halo - $foot_strip}]
 set pin_strip_y [expr {$sram_b_y + $sram_height + $sram_halo + $top_strip}]
 set core_top [snap_up [expr {$pin_strip_y + $pin_strip + $partition_height}] $row_height $core_bottom]
 set partition_y [expr {$core_top - $partition_height}]
 set die_height [expr {$core_top + $core_margin_y}]
-set south_band [expr {$sram_a_y - $sram_halo - $core_bottom}]
 
-set free_area [expr {$core_width * $south_band + $gaps * $sram_width * ($sram_b_y - $sram_a_y - $sram_height - 2 * $sram_halo + $top_strip)}]
+set free_area [expr {$core_width * $south_band + $bay_width * $bay_depth + $strip_area}]
+utl::info FLW 15 [format "bays %.2f um deep, %.2f um wide in all" $bay_depth $bay_width]
 utl::info FLW 11 [format "south band %.2f um, free area %.0f um2, %.1f%% planned for %.0f um2 of placed cells" \
   $south_band $free_area [expr {100 * $first_placed_area / $free_area}] $first_placed_area]
 utl::info FLW 12 [format "die %.2f x %.2f um, column pitch %.2f um, partition pitch %.2f um" \
@@ -200,9 +222,10 @@ foreach key [array names sram_inst] {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# The vertical channels, the rows beside the partitions and the pin strip under
-# them are soft blockages: global placement keeps logic out of the channel
-# mouths, where routing overflowed, while repair buffers stay legal there.
+# The vertical channels, the routing rows of the south region and between the
+# SRAMs, the rows beside the partitions and the pin strip under them are soft
+# blockages: global placement keeps logic out of the channel mouths, where
+# routing overflowed, while repair buffers stay legal there.
 proc keep_out {x1 y1 x2 y2} {
   global dbu block
   set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
@@ -221,6 +244,13 @@ for {set gap 0} {$gap < $gaps} {incr gap} {
 }
 keep_out $channel_left $channel_bottom $core_right $pin_strip_y
 keep_out $core_left $pin_strip_y $core_right $core_top
+keep_out $core_left $pair_keep_out_y $core_right $foot_y
+
+# Under the SRAM columns
+foreach key [array names sram_inst *,a] {
+  set bbox [$sram_inst($key) getBBox]
+  keep_out [expr {[$bbox xMin] / double($dbu) - $side_keep_out}] $band_top [expr {[$bbox xMax] / double($dbu) + $side_keep_out}] $channel_bottom
+}
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
@@ -299,6 +329,11 @@ proc place_west {names bottom top} {
   }
 }
 place_west $bus_pins $core_bottom $channel_bottom
-place_west $test_pins [expr {$sram_b_y + $sram_height + $sram_halo}] $core_top
+# The test pins face the pin strip, two tracks apart, so that the partition
+# scan wires enter it directly instead of running down beside partition 0,
+# whose 65 um edge column overflowed in run T5.
+set test_span [expr {(2 * [llength $test_pins] + 1) * $met3_pitch}]
+set test_center [expr {($pin_strip_y + $partition_y) / 2.0}]
+place_west $test_pins [expr {$test_center - $test_span / 2.0}] [expr {$test_center + $test_span / 2.0}]
 
 write_db $build_dir/2_floorplan.odb

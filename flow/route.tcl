@@ -41,8 +41,3 @@ check_antennas -report_file $build_dir/7_antennas.rpt
 # New buffers join the supplies.
 global_connect
 write_db $build_dir/7_route.odb
-
-# TIMING WITH EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage $build_dir/7_route_timing.rpt

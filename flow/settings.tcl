@@ -32,8 +32,9 @@ set site_width 0.46
 set row_height 2.72
 set target_utilization 0.50
 # Timing repair and taps added 14% to the partition's cells from the netlist to
-# placement (run G2), so its outline is sized for the placed area.
-set placement_growth 1.14
+# placement (run G2), and the tree with its repair another 8% (run G4), so the
+# outline is sized for the area after the tree.
+set placement_growth 1.23
 set outline_aspect [expr {740.0 / 510.0}]
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
@@ -52,7 +53,9 @@ set strap_pitch 27.14
 set strap_offset 13.57
 
 # PLACEMENT
-array set place_density {gapfit 0.60 mmtp 0.60}
+# The top is placed at 44%. At a target of 0.60 its cells gathered at 55 to
+# 63% in the bays next to the band, the densest spots of its global route.
+array set place_density {gapfit 0.60 mmtp 0.50}
 set conb_padding 1
 
 # COMMON PROCEDURES

@@ -37,7 +37,6 @@ name = ["fit_*"]
 output_pct = [0, 35]
 [[timing.port]]
 name = ["scan_*"]
-modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 

@@ -1,0 +1,106 @@
+source flow/settings.tcl
+source flow/corners.tcl
+set_thread_count 8
+
+# One round: INPUT and its SPEF in, OUTPUT out.
+set output [file rootname $::env(OUTPUT)]
+read_db $::env(INPUT)
+read_repair_libraries
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+free_test_pins
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+source flow/route_layers.tcl
+
+# EXTRACTED PARASITICS
+# flow/extract.tcl wrote one SPEF a corner, named SPEF_CORNER.spef.
+foreach corner $repair_corners {
+  read_spef -corner $corner $::env(SPEF)_$corner.spef
+}
+report_stage ${output}_before.rpt
+
+set setup_miss [expr {[sta::worst_slack -max] < 0}]
+set hold_miss [expr {[sta::worst_slack -min] < 0}]
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+puts [format "eco: setup %s, hold %s, slew or capacitance %s" \
+  [expr {$setup_miss ? "missed" : "met"}] [expr {$hold_miss ? "missed" : "met"}] \
+  [expr {$electrical_miss ? "missed" : "met"}]]
+
+if {$setup_miss || $hold_miss || $electrical_miss} {
+  set block [ord::get_db_block]
+
+  # PLACEMENT BEFORE REPAIR
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  if {$electrical_miss} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin 0.05
+
+  # Cells that repair left alone are locked, so that legalizing moves only the
+  # new and resized ones.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+        $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # WIRES OF CHANGED NETS
+  # The detailed router keeps every existing wire, so each net on a new, moved
+  # or resized cell loses its wire and is routed again.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] &&
+        $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed] nets routed again"
+
+  global_route -end_incremental -congestion_report_file ${output}_congestion.rpt
+  detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# ANTENNAS
+# Diodes go next to the gates that the routed wires break the rule on, and the
+# router then joins them.
+for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+  repair_antennas sky130_fd_sc_hd__diode_2
+  detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file ${output}_antennas.rpt
+global_connect
+
+write_db $::env(OUTPUT)
