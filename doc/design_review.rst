@@ -41,12 +41,13 @@ Findings
      - Copy-B write data rides the slot 2 and 3 lanes and its readback rides
        the partition's result lanes. Channels are sized from their own
        signal counts at about 2 tracks per um (90 um inner, 60 um outer), so
-       the die is about 3.12 mm wide.
-     - Global route of the top with its congestion map (run record
-       "Top-level scan, clock tree and routing", run T5). The case is
-       confirmed: after five rounds 100,671 overflow remains in the south
-       band and in the strips between the SRAMs and the partitions, so the
-       floorplan is reworked.
+       the die is about 3.12 mm wide. Run T5 confirmed the case (100,671
+       overflow after five rounds, in the south band and the strips between
+       the SRAMs and the partitions), so the top's cells moved from one band
+       into bays under the channels, with keep-outs under the SRAM columns,
+       between the SRAMs of a pair and under the partitions.
+     - Global route of the top after the tree, with its congestion map: no
+       overflow in run T7 (run record "Top floorplan for routing").
    * - R3
      - A 3.0 x 1.55 mm die leaves 0.862 mm2 free, and 14,000 cells fill only
        18% of it, against 44%.
@@ -54,8 +55,8 @@ Findings
      - Channels and the routing parts of the upper bands are placement
        keep-outs, and the top's cells go in the south band and strips along
        the SRAM pin edges, sized at 44%.
-     - Utilization script on the placed top: 40.5% in run T3, listed as a
-       miss until the final placement
+     - Utilization script on the placed top: 43.4% in run T7, 46.8% after
+       its tree
    * - R4
      - A core reset 0.05 ns before the edge at which the SRAM samples a write
        moves the asynchronously cleared address inside the setup window, and

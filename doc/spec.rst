@@ -385,12 +385,12 @@ driven by sky130_fd_sc_hd__buf_4 and outputs drive 25 fF.
 Floorplan
 ---------
 
-The die is about twice as wide as tall (4416.00 x 1874.08 um in run T3),
+The die is about twice as wide as tall (4577.92 x 2154.24 um in run T7),
 with the collector and the sector logic on the south edge. APB, clocks, resets and scan enter on the west edge.
 
-* One column per gap, gap 0 at the west. Copy A sits above the south band,
+* One column per gap, gap 0 at the west. Copy A sits above the south region,
   copy B above copy A, and the gap's partition above copy B, so a hit crosses
-  the die once in the south band to reach its column and then runs north.
+  the die once in the south region to reach its column and then runs north.
 * The SRAM is 683.1 x 416.5 um and blocks met1 to met4, so every north-south
   signal runs in a channel beside the SRAMs. Columns are mirrored in pairs so
   that like side pins (port 0 on the left, port 1 on the right) share a
@@ -402,17 +402,30 @@ with the collector and the sector logic on the south edge. APB, clocks, resets a
   per um on met2 and met4: at least 90 um between columns and 60 um at the die
   edges. With the partition at its measured width, the partitions set the
   column pitch instead, and the SRAM channels come out wider than that.
-* The vertical channels and the routing parts of the upper bands are placement
-  keep-outs, written as halos, because placed logic in a channel mouth makes
-  global routing overflow there. The top's cells go in the south band and in
-  strips along the SRAM pin edges, sized for 44% utilization of that area.
+* The south region has a band of 20 rows along the south edge for the pin
+  registers and their parity trees, and above it a bay under each channel for
+  the lookups, the register file and the combiner. The region under each SRAM
+  column, widened by 45 um on each side, is kept free of cells, so that the
+  wires crossing the die and the lanes from the channels find free tracks. In
+  run T5 all of the top's cells sat in one band 146 um deep, and global
+  routing overflowed along all of it (review case R2).
+* Along each SRAM pin edge lies a strip for that edge's registers: 6 rows
+  above each SRAM and 22 rows at the foot of copy B. Between the SRAMs of a
+  pair 16 rows, and under the partitions 40 rows, are kept free of cells for
+  the lanes that fan out to the SRAM and partition pins.
+* The vertical channels and the routing rows are placement keep-outs, because
+  placed logic in a channel mouth makes global routing overflow there. The
+  bays are sized so that the free area holds the top's placed cells at 44%.
 * The four partitions are one abstract in one orientation, centered over the
-  SRAM row, 10 um apart (the limit is 35 um), with 65 um at each die edge for
-  the test wires. Partition pins are all on its south edge.
+  SRAM row, 10 um apart (the limit is 35 um), with 65 um at each die edge.
+  Partition pins are all on its south edge. The test pins on the west edge
+  face the pin strip under the partitions, which holds the partitions' scan
+  wires.
 * The plan's outline was about 740 x 510 um for 17,000 cells at 50%. The
-  first synthesis gave 51,989 cells, and timing repair and taps add 14% in
-  placement, so the outline is sized for 1.14 times the netlist's area at 50%:
-  1063.98 x 739.84 um (run G3).
+  first synthesis gave 51,989 cells. Timing repair and taps add 14% in
+  placement and the tree with its repair another 8%, so the outline is sized
+  for 1.23 times the netlist's area at 50%: 1104.46 x 767.04 um, at 49.7%
+  after routing (run G6).
 
 The south-edge pin order is the collector's and the sector logic's
 slot-major order, bit for bit from west to east: ``hit_data[0]`` to

@@ -47,11 +47,13 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
   repair_timing -hold -hold_margin 0.05
 
   # Cells that repair left alone are locked, so that legalizing moves only the
-  # new and resized ones.
+  # new and resized ones. Tie cells stay free, since the legalizer keeps no
+  # padding around a locked cell (DPL-0011 at the top).
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED" &&
+        [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" &&
         $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -109,9 +109,8 @@ second iteration, about an hour in:
    [INFO DRT-0199]   Number of violations = 32993.
    [INFO DRT-0199]   Number of violations = 31350.
 
-A block that routes cleanly falls by an order of magnitude in these
-iterations. A second detailed route of the same global route (without the
-antenna diodes, two iterations) shows where the markers are:
+A second detailed route of the same global route (without the antenna
+diodes, two iterations) shows where the markers are:
 
 ::
 
@@ -121,14 +120,14 @@ antenna diodes, two iterations) shows where the markers are:
    Metal Spacing        0   5583      0    929      0    128
    Short                0  20261      4   1811      0    110
 
-Nine markers in ten are on met1, where the cells' pins are reached. The global
-router left met1 at 61% of its capacity after the 0.3 adjustment, and at 0.6
-it overflowed, so the demand of this core does not fit on four layers at its
-density whichever way it is split. With met1 and met2 at 60% of their derated capacity in global
-routing and the congestion map above, the partition's core is too dense for
-four routing layers at 54% utilization after the tree and repair. G4 did not
-reach a routed database in this session, so the partition has no GDS, and no
-sign-off run of its layout, timing or decks.
+Nine markers in ten are on met1, where the cells' pins are reached. G4 was
+stopped here and judged too dense for four layers. That judgement was wrong:
+the router's count falls little in its first two repair iterations and by an
+order of magnitude in the third, which G4 never reached. Run G6 (record
+"Partition to GDS"), on a 7% larger outline with the met1 and met2
+adjustments raised, went from 20,846 to 10,882 markers in the same
+iterations and to none in the ninth. G4 reached no routed database, so it
+has no GDS, and no sign-off run of its layout, timing or decks.
 
 Sign-off on the tree's database
 -------------------------------

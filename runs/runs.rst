@@ -27,6 +27,17 @@ T5   mmtp    clock tree         -0.868    -9.341    +0.050                      
 T5   mmtp    global route                                      100,671           381,047        Top-level scan, clock tree and routing
 G5   gapfit  placement          -0.126    -0.324                                 392,944        Top-level scan, clock tree and routing
 T6   mmtp    placement          -0.765    -7.415                                 348,196        Top-level scan, clock tree and routing
+G6   gapfit  placement          -0.047    -0.080                                 391,841        Partition to GDS
+G6   gapfit  clock tree         +0.057    0.000     +0.052                       408,581        Partition to GDS
+G6   gapfit  global route       -1.549    -338.0    +0.050     0                 408,581        Partition to GDS
+G6   gapfit  detailed route     -0.814    -69.48    +0.042     0         0       411,266        Partition to GDS
+G6   gapfit  ECO, GDS           -0.043    -0.043    +0.051     0         0       412,492        Partition to GDS
+F1   mmtp    placement          -7.894    -627.2                                 479,768        Top floorplan for routing
+F2   mmtp    global route       -0.583    -0.978               2                 about 365,000  Top floorplan for routing
+F3   mmtp    global route       -0.069    -0.087               0                 353,467        Top floorplan for routing
+T7   mmtp    placement          -0.053    -0.078                                 356,199        Top floorplan for routing
+T7   mmtp    clock tree         +0.053    0.000     +0.050                       383,896        Top floorplan for routing
+T7   mmtp    global route       -1.507    -86.10    +0.014     0                 383,896        Top floorplan for routing
 ===  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -35,12 +46,17 @@ ff_n40C_1v95, with the clock tree propagated. G4's DRC figure is the detailed
 router's count after its second iteration, and T5's overflow that of a global
 route stopped after five rounds. G5 and T6 are the clean CI build of the
 final scripts, which leave paths from ``scan_en`` and ``test_mode`` untimed
-from placement on.
+from placement on. From G6 on, the detailed route and ECO rows are timed on
+the kit's extraction rules (maximum at ss_100C_1v60, minimum at
+ff_n40C_1v95). F1 to F3 are floorplan trials of the top on the partition of
+G4, placed and globally routed without the clock tree. F2's area is estimated
+from its 44.4% utilization.
 
 Pictures
 --------
 
 * runs/pictures/gapfit_floorplan.png and gapfit_place.png (run G3)
 * runs/pictures/mmtp_floorplan.png and mmtp_place.png (run T3)
-* runs/pictures/gapfit_congestion.png (run G4) and mmtp_congestion.png (run
-  T5), the global routes' congestion maps
+* runs/pictures/gapfit_congestion.png (run G6) and mmtp_congestion.png (run
+  T7), the global routes' congestion maps
+* runs/pictures/gapfit_final.png (run G6), the routed partition

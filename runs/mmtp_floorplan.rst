@@ -1,0 +1,80 @@
+Top floorplan for routing (trials F1 to F3, run T7)
+===================================================
+
+Run T5 confirmed review case R2: the top's global route kept 100,671 overflow
+after five rounds, along the whole south band, in the strips between the
+SRAMs of a pair, above the upper SRAM and in the west edge column. The
+floorplan script (flow/mmtp_floorplan.tcl) was reworked in three trials, each
+judged by a global route of the placed database without the clock tree
+(30 rounds of overflow removal, flow/route_layers.tcl unchanged). The trials
+used the partition's views of run G4 (1063.98 x 739.84 um) and the netlist of
+run T6; run T7 then built the top with the same script on the partition of
+run G6.
+
+Causes
+------
+
+* South band. All of the top's cells sat in a band 146 um deep across the
+  4.4 mm die. Their nets came to 4.3 m of half-perimeter length, 3.1 m of it
+  horizontal, and 7,050 nets spanned 200 um to 1 mm. The band had too few
+  horizontal tracks for its own logic and the lanes that cross it.
+* Foot of copy B. About 59,000 um2 of cells in 12 rows (66%), fed from both
+  channels, with 107 SRAM pins along 540 um.
+* Above the upper SRAM. About 300 signals cross a strip of about 70 um: 128
+  partition scan wires, 110 lanes into each partition, its results and the
+  settings.
+* West edge column. The test wires ran down the 65 um column beside
+  partition 0 from pins level with the partitions.
+
+Trials
+------
+
+=====  ==========================================  ===========  ================  ==============================
+trial  change                                      utilization  WNS / TNS (ns)    overflow met1/met2/met3/met4/met5
+=====  ==========================================  ===========  ================  ==============================
+T5     (after the tree, for reference)             41.9%        -0.868 / -9.341   44092 / 20043 / 18088 / 11533 / 6915
+F1     thinner band under a 44-row keep-out;       58.3%        -7.894 / -627.2   not run (utilization failed)
+       pair keep-out of 16 rows; foot 18 rows;
+       pin strip 40 rows; test pins moved
+F2     band of 20 rows with bays above it under    44.4%        -0.583 / -0.978   1 / 0 / 1 / 0 / 0
+       the channels; keep-outs under the SRAMs
+F3     F2 with a foot of 22 rows and a placement   43.0%        -0.069 / -0.087   0 / 0 / 0 / 0 / 0
+       density of 0.50 for the top
+=====  ==========================================  ===========  ================  ==============================
+
+F1 pulled lookup and combiner cells out of the strips into a band too thin
+for them, and repair grew the cells to 479,768 um2 with the combiner's
+``product_scale`` paths at -7.9 ns. In F2 the cells in the bays next to the
+band packed at 55 to 63%, the darkest spots of its map, so F3 lowers the
+top's placement density to 0.50. F3's layers were used at 34.5% (met1), 26.0%,
+24.7%, 8.0% and 15.9% (met5). With every adjustment raised by 0.1 it still
+routed without overflow; raised by 0.2 it left 196.
+
+The bays do not shorten the wires (F3 still has 4.45 m of half-perimeter
+length and the combiner spread over the bays). The gain is routing capacity
+under and beside the SRAMs.
+
+Floorplan of F3 and T7
+----------------------
+
+* A band of 20 rows along the south edge for the pin registers and their
+  parity trees, and above it a bay under each channel, sized so that the free
+  area holds 360,000 um2 of placed cells at 44%.
+* The region under each SRAM column, widened by 45 um on each side, a 16-row
+  strip between the SRAMs of a pair and a 40-row strip under the partitions
+  are kept free of cells. Copy B's foot strip is 22 rows.
+* The test pins face the strip under the partitions, two met3 tracks apart.
+
+T7, with the partition of G6 (1104.46 x 767.04 um), has a die of
+4577.92 x 2154.24 um (ratio 2.1) and placed at 43.4% of its free area:
+
+::
+
+   PASS  utilization mmtp 43.4% (target 44% +-3): cells 356199 um2 over free 819939 um2
+   wns max -0.053
+   tns max -0.078
+
+Not checked in the trials: the clock tree, hold repair, detailed routing and
+the shift simulation. T5's tree added 637 hold buffers, and F3's map shows the
+band's bottom rows, copy B's foot and the tracks beside the SRAMs near full,
+so the global route after the tree (run T7) is the test of this floorplan.

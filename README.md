@@ -7,37 +7,42 @@ with one rejection pass, and sends one combined 64-bit vector to the sector
 logic. It runs on sky130hd at 80.16 MHz (signoff corner ss, 1.60 V, 100 C) as
 a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
-![Top level after placement, run T3](runs/pictures/mmtp_place.png)
+![Top level after detailed routing, run T7](runs/pictures/mmtp_route.png)
 
-The design is **not signed off**. Both levels are placed, scan-stitched and
-have clock trees. The partition's detailed routing did not converge (run G4),
-so neither level has a GDS yet, and `signoff run` has been run whole on the
-clock-tree databases only, where every layout, timing and deck check fails for
-want of wiring.
+The design is **not signed off**. The partition is routed to GDS (run G6):
+its `signoff run` passes 24 checks, DRC and LVS among them, and stays open
+on one setup endpoint (-0.043 ns) and on the clock slew of one leaf of its
+tree. The top's reworked floorplan routes: global route after the tree with
+no overflow and detailed route with no violation (run T7). Its ECO rounds,
+GDS and sign-off run, flat timing across both levels and the RTL freeze are
+still to come.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | after the tree (placement parasitics): gapfit -0.508 ns, mmtp -0.868 ns; gapfit at global route -3.077 ns | G4, T5 |
-| hold, ff_n40C_1v95 | no miss | after the tree: gapfit +0.048 ns, mmtp +0.050 ns | G4, T5 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit -0.043 ns (sign-off, 1 of 7,675 endpoints); mmtp +0.053 ns after the tree, -1.507 ns on the global route's estimate | G6, T7 |
+| hold, ff_n40C_1v95 | 50 ps uncertainty, no miss | gapfit +0.044 ns (sign-off); mmtp +0.050 ns after the tree | G6, T7 |
 | latency, pins to pins | at most 36 cycles | 34 cycles | bench workload |
 | throughput | one vector per crossing | 2,163 vectors for 2,163 crossings, interval 2 cycles | bench workload |
-| partition utilization | 50% | 51.1% at placement, 54% after the tree | G3, G4 |
-| top utilization | 44% | 41.9% at placement | T5 |
-| channels between partitions | at most 35 um | 10.12 um | T5 |
-| die, partition outline | about twice as wide as tall | die 4416.00 x 1874.08 um, partition 1063.98 x 739.84 um | T5, G3 |
-| scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 329 or 330 and one of 94 | G4, T5 |
-| cells, gapfit | ceiling 34,000 (1.5 times at sign-off) | 51,989 | Y1 |
-| cells, top | ceiling 28,000 (1.5 times at sign-off) | 32,312 | Y2 |
+| partition utilization | 50% | 49.7% after routing | G6 |
+| top utilization | 44% | 43.4% at placement, 46.8% after the tree | T7 |
+| channels between partitions | at most 35 um | 10.12 um | T7 |
+| die, partition outline | about twice as wide as tall | die 4577.92 x 2154.24 um, partition 1104.46 x 767.04 um | T7, G6 |
+| scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 329 or 330 and one of 94 | G6, T7 |
+| cells, gapfit | ceiling 34,000 (1.5 times at sign-off) | 51,902 synthesized, passes sign-off's size check | G6 |
+| cells, top | ceiling 28,000 (1.5 times at sign-off) | 32,743 synthesized | T7 |
 | coverage | 90% of lines and branches | 99.2% lines, 97.8% branches | bench |
 | mutants | 26 of 30, 14 of 20 in control | passed, both bars | bench |
-| routing, APB 50 MHz, static IR drop, DRC, LVS | as specified | not reached | |
+| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.009% fed at its strap pins; top not run | G6 |
+| DRC, LVS | clean | gapfit clean; top not run | G6 |
+| clock slew | 150 ps at tt_025C_1v80 | gapfit 175.5 ps on 9 of 3,833 clock pins | G6 |
 
 Figures rest on the SRAM's typical-only view wherever a path touches an SRAM,
 and the top's figures on the partition's views from its clock tree database,
 so those are estimates. The run records are in the runs folder, with the
-table of runs.
+table of runs; runs/signoff.csv holds the partition's recorded sign-off
+figures.
 
 ## Test command
 
@@ -73,6 +78,7 @@ when one of the other tools is not there.
 | `make gapfit-scan`, `make mmtp-scan` | scan chains stitched by placement, with the stitched netlist |
 | `make gapfit-cts`, `make mmtp-cts` | clock tree, then setup and hold repair at ss and ff |
 | `make gapfit-route`, `make mmtp-route` | global route, antenna repair, detailed route |
+| `make gapfit-eco`, `make mmtp-eco` | two rounds of extraction with the kit's corner rules, slew, capacitance, setup and hold repair, rerouting and antenna repair on the routed database |
 | `make gapfit-final`, `make mmtp-final` | fill, final database, DEF, netlist and GDS |
 | `make gapfit-abstract` | partition LEF (with antenna gate areas) and Liberty at ss, tt and ff, each corner in its own session |
 | `make signoff` | every level to GDS, `signoff run` at both levels, then the project's own checks |
@@ -86,14 +92,15 @@ link to a cache folder, and a fresh checkout starts empty.
 
 ## Open items
 
-Every known miss stands in signoff/pending. The partition does not route on
-met1 to met4 at its present outline (run G4), which blocks its GDS, its
-timing views after routing and, through them, the top's GDS and every sign-off
-check that reads wiring. Setup misses the clock at both levels after the
-tree, and the partition's global route reads 3 ns worse. The project's own
-flat timing and partition budgets cannot run without parasitics, and the scan
-shift has run on the stitched netlists only. Both levels are far above the
-plan's cell estimates (run records Y1 and Y2), which sets the larger die.
+Every known miss stands in signoff/pending. At the partition, one setup
+endpoint misses by 43 ps after two ECO rounds (a third stopped in the
+resizer, RSZ-0074), and one clock leaf is 25 ps over the clock slew limit,
+which needs a change at the tree. The top is routed but has no ECO result,
+GDS or sign-off run yet, so flat timing with parasitics, the partition
+budgets at every instance and the top's final utilization are not measured.
+The scan shift has run on the partition's final netlist and on the top's
+stitched netlist. Both levels are far above the plan's cell estimates (run
+records Y1 and Y2), which sets the larger die. The RTL is not frozen.
 
 ## Documents
 
