@@ -74,7 +74,56 @@ T7, with the partition of G6 (1104.46 x 767.04 um), has a die of
    wns max -0.053
    tns max -0.078
 
-Not checked in the trials: the clock tree, hold repair, detailed routing and
-the shift simulation. T5's tree added 637 hold buffers, and F3's map shows the
-band's bottom rows, copy B's foot and the tracks beside the SRAMs near full,
-so the global route after the tree (run T7) is the test of this floorplan.
+The trials did not check the clock tree, hold repair, detailed routing or
+the shift simulation. T5's tree added 637 hold buffers, and F3's map showed
+the band's bottom rows, copy B's foot and the tracks beside the SRAMs near
+full, so the global route after the tree (run T7) is the test of this
+floorplan.
+
+Run T7 after the tree
+---------------------
+
+T7's tree and repair met setup and hold with placement parasitics (+0.053 ns,
++0.050 ns, 383,896 um2 of cells, 46.8%). Its global route, with the flow's
+adjustments and 100 rounds allowed, had no overflow after 12 rounds:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            898146        320514           35.69%             0 /  0 /  0
+   met2            742954        199253           26.82%             0 /  0 /  0
+   met3            663234        182046           27.45%             0 /  0 /  0
+   met4            476783         48233           10.12%             0 /  0 /  0
+   met5             88006         18731           21.28%             0 /  0 /  0
+   Total          2869123        768777           26.79%             0 /  0 /  0
+
+The congestion map of this route is runs/pictures/mmtp_congestion.png. On the
+global route's estimate setup read -1.507 ns (TNS -86.10 ns) and hold
++0.014 ns. Antenna repair at global route put in 11,428 diodes over five
+rounds, most on the long lanes into the SRAM and partition pins that carry an
+antenna gate area. The detailed router reached no violation in its tenth
+iteration, in 46 minutes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 39404.
+   [INFO DRT-0199]   Number of violations = 22935.
+   [INFO DRT-0199]   Number of violations = 21093.
+   [INFO DRT-0199]   Number of violations = 2754.
+   [INFO DRT-0199]   Number of violations = 245.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+check_antennas then found 384 nets over the rule, left to the ECO stage's
+antenna repair. The top's first ECO round stopped in legalization, since the
+legalizer keeps no padding around a locked tie cell:
+
+::
+
+   [WARNING DPL-0011] Padding check failed (13).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Before it stopped, that round had found 661 slew and 65 capacitance misses
+and 205 setup endpoints on the extracted parasitics. The stage now leaves tie
+cells free, and the ECO rounds of T7 were started again; the layout picture
+runs/pictures/mmtp_route.png shows T7 after detailed routing.
