@@ -59,7 +59,7 @@ and scan stitching with early sign-off, the floorplan and chain checks, and
 the scan shift simulation of both stitched netlists (the partition's also on
 four broken copies, which must fail). It ends with a line
 `ci: N passed, N failed`, and took about an hour from an empty build folder
-on the 15-core machine it was written on (65 minutes for commit f88508c, beside other runs).
+on the 15-core machine it was written on (64 minutes for commit f88508c, beside other runs).
 
 ## Tools
 
