@@ -2,7 +2,9 @@ Partition to GDS (run G6)
 =========================
 
 G6 takes the partition from synthesis to GDS with the stage scripts of
-commit f88508c: synthesis, floorplan, grid, placement, scan, tree and its
+commit f88508c (its routing stage then also wrote a timing report after
+extraction, which still showed the global route's estimate and is gone):
+synthesis, floorplan, grid, placement, scan, tree and its
 repair, routing, two ECO rounds on the routed database, fill and stream-out,
 each stage at 8 threads. Setup is judged at ss_100C_1v60 and hold at
 ff_n40C_1v95. Three changes came from run G4:

@@ -123,7 +123,34 @@ legalizer keeps no padding around a locked tie cell:
    [WARNING DPL-0011] Padding check failed (13).
    [ERROR DPL-0033] detailed placement checks failed.
 
-Before it stopped, that round had found 661 slew and 65 capacitance misses
-and 205 setup endpoints on the extracted parasitics. The stage now leaves tie
-cells free, and the ECO rounds of T7 were started again; the layout picture
-runs/pictures/mmtp_route.png shows T7 after detailed routing.
+The stage now leaves tie cells free, and the ECO rounds of T7 were started
+again. On the routed top, extracted with the kit's rules, setup read
+-2.122 ns (TNS -123.0 ns) at the combiner's ``product_scale`` registers, as
+at every earlier stage of the top, and hold -0.019 ns. The first round found
+661 slew and 65 capacitance misses (123 buffers, 501 cells resized), resized
+1,164 cells and cloned 18 for setup, which its own estimate left at
+-0.184 ns, put in 31 hold buffers, and routed 3,284 nets again to no
+violation. Antenna repair then found 491 nets over the rule.
+
+Three antenna passes of the first round then put in 2,503 diodes and left 18
+nets over the rule (491, 101, 35, 18), each pass followed by a detailed route
+to no violation. Extracted again for the second round, the top read:
+
+::
+
+   wns max -3.094
+   tns max -124.459
+   worst slack min -0.010
+
+The worst path moved to the combiner's ``weighted_projected`` registers, so
+the first round made the worst path worse, not better. The diodes count as
+cells: the top's cells grew from 383,896 um2 after the tree to 400,229 um2
+routed and 410,062 um2 after the round, 50.0% of the free area, so the
+utilization check fails there (44% +-3). The second round was
+still running when this record was written. T7 has no ECO result, GDS or
+sign-off run. The combiner's multiply stages need a change in the RTL (a
+second stage within the two spare cycles of latency) before an ECO can close
+them.
+
+The layout picture runs/pictures/mmtp_route.png shows T7 after detailed
+routing.

@@ -38,6 +38,8 @@ F3   mmtp    global route       -0.069    -0.087               0                
 T7   mmtp    placement          -0.053    -0.078                                 356,199        Top floorplan for routing
 T7   mmtp    clock tree         +0.053    0.000     +0.050                       383,896        Top floorplan for routing
 T7   mmtp    global route       -1.507    -86.10    +0.014     0                 383,896        Top floorplan for routing
+T7   mmtp    detailed route     -2.122    -123.0    -0.019     0         0       400,229        Top floorplan for routing
+T7   mmtp    ECO round 1        -3.094    -124.5    -0.010     0         0       410,062        Top floorplan for routing
 ===  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the

@@ -21,12 +21,12 @@ still to come.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | gapfit -0.043 ns (sign-off, 1 of 7,675 endpoints); mmtp +0.053 ns after the tree, -1.507 ns on the global route's estimate | G6, T7 |
-| hold, ff_n40C_1v95 | 50 ps uncertainty, no miss | gapfit +0.044 ns (sign-off); mmtp +0.050 ns after the tree | G6, T7 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit -0.043 ns (sign-off, 1 of 7,675 endpoints); mmtp +0.053 ns after the tree, -2.122 ns routed and extracted, -3.094 ns after the first ECO round (combiner) | G6, T7 |
+| hold, ff_n40C_1v95 | 50 ps uncertainty, no miss | gapfit +0.044 ns (sign-off); mmtp +0.050 ns after the tree, -0.010 ns after the first ECO round | G6, T7 |
 | latency, pins to pins | at most 36 cycles | 34 cycles | bench workload |
 | throughput | one vector per crossing | 2,163 vectors for 2,163 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 49.7% after routing | G6 |
-| top utilization | 44% | 43.4% at placement, 46.8% after the tree | T7 |
+| top utilization | 44% | 43.4% at placement, 46.8% after the tree, 48.8% routed (antenna diodes) | T7 |
 | channels between partitions | at most 35 um | 10.12 um | T7 |
 | die, partition outline | about twice as wide as tall | die 4577.92 x 2154.24 um, partition 1104.46 x 767.04 um | T7, G6 |
 | scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 329 or 330 and one of 94 | G6, T7 |
@@ -95,8 +95,10 @@ link to a cache folder, and a fresh checkout starts empty.
 Every known miss stands in signoff/pending. At the partition, one setup
 endpoint misses by 43 ps after two ECO rounds (a third stopped in the
 resizer, RSZ-0074), and one clock leaf is 25 ps over the clock slew limit,
-which needs a change at the tree. The top is routed but has no ECO result,
-GDS or sign-off run yet, so flat timing with parasitics, the partition
+which needs a change at the tree. The top is routed, but its combiner misses
+setup by 2 to 3 ns on extracted parasitics (an RTL fix, a second multiply
+stage), antenna diodes take it to 48.8% utilization, and it has no ECO
+result, GDS or sign-off run yet, so flat timing with parasitics, the partition
 budgets at every instance and the top's final utilization are not measured.
 The scan shift has run on the partition's final netlist and on the top's
 stitched netlist. Both levels are far above the plan's cell estimates (run
