@@ -120,7 +120,7 @@ build/$(1)/5_scan.odb: build/$(1)/5_scan.stamp
 	@grep -E '^stitched' build/$(1)/5_scan.log
 
 build/$(1)/6_cts.stamp: build/$(1)/5_scan.odb $(2) FORCE
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/cts.tcl $(4) flow/cts_repair.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON))
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/cts.tcl $(4) $(if $(4),flow/clock_split.tcl) flow/cts_repair.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON))
 
 build/$(1)/6_cts.odb: build/$(1)/6_cts.stamp
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/6_1_tree.log flow/cts.tcl > /dev/null
@@ -137,7 +137,7 @@ build/$(1)/7_route.odb: build/$(1)/7_route.stamp
 	@grep -E 'DRT-0199' build/$(1)/7_route.log | tail -1
 
 build/$(1)/7_eco.stamp: build/$(1)/7_route.odb $(2) FORCE
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/eco.tcl flow/extract.tcl flow/report.tcl flow/route_layers.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON),rounds $$(ECO_ROUNDS_$(1)))
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/eco.tcl flow/clock_split.tcl flow/extract.tcl flow/report.tcl flow/route_layers.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON),rounds $$(ECO_ROUNDS_$(1)))
 
 build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	database=build/$(1)/7_route.odb; \

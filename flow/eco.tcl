@@ -8,6 +8,7 @@ read_db $::env(INPUT)
 read_repair_libraries
 source $platform_dir/setRC.tcl
 source flow/route_layers.tcl
+source flow/clock_split.tcl
 
 # EXTRACTED PARASITICS
 # flow/extract.tcl wrote one SPEF a corner, named SPEF_CORNER.spef. The
@@ -118,11 +119,8 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0}
   # A leaf buffer below the largest size is sized up. A leaf that already has
   # the largest one drives a long wire, so its loads more than 100 um from it
   # are split into groups, each fed by a clkbuf_4 at its centroid.
-  set dbu [$block getDbUnitsPerMicron]
-  set near [expr {100 * $dbu}]
-  set leaf_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  set near [expr {100 * [$block getDbUnitsPerMicron]}]
   set split_count 0
-  set split_index 0
   foreach name [slow_clock_leaves $clock_slew_limit] {
     set leaf [sta::sta_to_db_inst [get_cells $name]]
     set master [[$leaf getMaster] getName]
@@ -136,58 +134,7 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0}
         set net [$iterm getNet]
       }
     }
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set far {}
-    # Loads are grouped by pin position, since an SRAM's clock pin lies far
-    # from the instance's origin.
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $leaf_x) + abs($y - $leaf_y) > $near} {
-          lappend far [list $iterm $x $y]
-        }
-      }
-    }
-    while {[llength $far] > 0} {
-      lassign [lindex $far 0] seed_iterm seed_x seed_y
-      set group {}
-      set rest {}
-      foreach load $far {
-        lassign $load iterm x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $near} {
-          lappend group $load
-        } else {
-          lappend rest $load
-        }
-      }
-      set far $rest
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-      }
-      # New nets and buffers take plain numbered names. Names made from the
-      # leaf's own carried escaped brackets from generate blocks, which the
-      # sign-off extraction did not match (10 nets in run T9).
-      incr split_count
-      incr split_index
-      while {[$block findNet clock_split_$split_index] ne "NULL" ||
-             [$block findInst clock_split_buffer_$split_index] ne "NULL"} {
-        incr split_index
-      }
-      set buffer [odb::dbInst_create $block $leaf_buffer clock_split_buffer_$split_index]
-      set group_net [odb::dbNet_create $block clock_split_$split_index]
-      $group_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $group_net
-      foreach load $group {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $group_net
-      }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-    }
+    incr split_count [split_far_loads $net $near sky130_fd_sc_hd__clkbuf_4]
   }
   puts "eco: $split_count clock buffers added to split slow leaves"
   try_repair repair_timing -hold -hold_margin 0.05

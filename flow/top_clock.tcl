@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/clock_split.tcl
 set_thread_count 8
 
 read_db $build_dir/6_1_tree.odb
@@ -60,6 +61,26 @@ foreach inst [$block getInsts] {
   $buffer setLocation $x [expr {$y - 12 * [$block getDbUnitsPerMicron]}]
   $buffer setPlacementStatus PLACED
 }
+
+# LONG CLOCK LEAVES
+# Where a branch point of the tree fell on an SRAM, the builder placed the
+# leaf buffer at the SRAM's far edge. In run T12 the leaf of the gated capture
+# registers below u_lookup2.u_ram_a sat above that SRAM and drove them through
+# 500 um of wire, with a 268 ps edge at tt against the 150 ps limit. Loads more
+# than 100 um from their leaf get a clkbuf_8 beside them, before the groups
+# are balanced.
+set near [expr {100 * [$block getDbUnitsPerMicron]}]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+set split_count 0
+foreach net $clock_nets {
+  incr split_count [split_far_loads $net $near sky130_fd_sc_hd__clkbuf_8]
+}
+puts "$split_count clock buffers added beside far leaf loads"
 
 # GROUP BALANCE
 # The target is the mean arrival of the top's ungated registers. A partition
