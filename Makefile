@@ -20,11 +20,13 @@ all: gapfit-abstract mmtp-synth
 
 # HASH STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so a stage
-# is redone on a change of content and never on a change of date alone.
+# is redone on a change of content and never on a change of date alone. The
+# new content goes to a file named by the shell's process, so that two makes
+# can check the same stamp at once.
 define stamp
 @mkdir -p $(dir $1)
-@{ sha256sum $2; echo '$3'; } > $1.new
-@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+@{ sha256sum $2; echo '$3'; } > $1.new.$$$$ && \
+  if cmp -s $1.new.$$$$ $1; then rm $1.new.$$$$; else mv $1.new.$$$$ $1; fi
 endef
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
@@ -359,14 +361,17 @@ handoff: build/mmtp/8_final.gds check-top-gds $(MMTP_VIEWS) $(GAPFIT_VIEWS)
 # SIGN-OFF
 # Every level from the committed files to GDS, the command at each level, then
 # the project's own checks. Steps run side by side once the steps they wait for
-# have ended, also when one of those failed. The make calls that build or
-# check stages follow one another, because two would race on the same stamps.
+# have ended, also when one of those failed. The top is placed while the
+# partition is routed, since its placement reads only the placed partition.
+# No two make calls build the same level's stages at once.
 SIGNOFF_STEPS := \
   "reset-four-state: $(MAKE) reset-four-state" \
-  "gapfit: $(MAKE) gapfit-final gapfit-abstract" \
+  "gapfit-plan: $(MAKE) gapfit-plan" \
+  "gapfit after gapfit-plan: $(MAKE) gapfit-final gapfit-abstract" \
+  "mmtp-scan after gapfit-plan: $(MAKE) mmtp-scan" \
   "gapfit-signoff after gapfit: signoff run signoff/gapfit.toml -j 4 --out build/signoff/gapfit" \
   "gapfit-floorplan after gapfit: openroad -python scripts/check_floorplan.py build/gapfit/8_final.odb --pending signoff/pending" \
-  "mmtp after gapfit: $(MAKE) mmtp-final" \
+  "mmtp after gapfit mmtp-scan: $(MAKE) mmtp-final" \
   "mmtp-signoff after mmtp: signoff run signoff/mmtp.toml -j 8 --out build/signoff/mmtp" \
   "mmtp-floorplan after mmtp: openroad -python scripts/check_floorplan.py build/mmtp/8_final.odb --pending signoff/pending" \
   "scan-shift-gapfit after mmtp: $(MAKE) scan-shift-gapfit" \
