@@ -263,21 +263,30 @@ clock-groups: build/mmtp/8_final.odb
 
 # FLAT TIMING
 # The top with its four partition instances from their netlists, each level
-# with the parasitics of its own sign-off run. One session per mode and corner.
+# with the parasitics of its own sign-off run. One session per mode and corner,
+# the four side by side, with their verdicts printed in order once all ended.
 FLAT_DIR ?= build/flat_timing
 TOP_SIGNOFF ?= build/signoff/mmtp
 PARTITION_SIGNOFF ?= build/signoff/gapfit
+FLAT_RUNS := func:ss_100C_1v60 func:ff_n40C_1v95 shift:ss_100C_1v60 shift:ff_n40C_1v95
 
 flat-timing:
-	@failed=0; \
-	for mode in func shift; do \
-	  for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	    echo "== flat timing $$mode $$corner"; \
-	    MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) \
-	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v PARTITION_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v \
-	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef PARTITION_SPEF=$(PARTITION_SIGNOFF)/parasitics/$$corner.spef \
-	      scripts/flat_timing.sh || failed=$$((failed + 1)); \
-	  done; \
+	@mkdir -p $(FLAT_DIR); \
+	for run in $(FLAT_RUNS); do \
+	  IFS=: read mode corner <<< "$$run"; \
+	  MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) \
+	  TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v PARTITION_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v \
+	  TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef PARTITION_SPEF=$(PARTITION_SIGNOFF)/parasitics/$$corner.spef \
+	    scripts/flat_timing.sh > $(FLAT_DIR)/$${mode}_$$corner.verdict 2>&1 & \
+	done; \
+	failed=0; \
+	for job in $$(jobs -p); do \
+	  wait $$job || failed=$$((failed + 1)); \
+	done; \
+	for run in $(FLAT_RUNS); do \
+	  IFS=: read mode corner <<< "$$run"; \
+	  echo "== flat timing $$mode $$corner"; \
+	  cat $(FLAT_DIR)/$${mode}_$$corner.verdict; \
 	done; \
 	echo "flat-timing: $$((4 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
