@@ -383,39 +383,43 @@ edge.
   the port buffer, with a trunk of about 3.7 mm to the middle of the
   partition row. Each pin is driven by a clkbuf_16 beside it, because a leaf
   that drove two pins 1.1 mm apart gave them a 1.0 ns edge at ss in run T12.
-  With these buffers the pins are reached at 4.08 ns, the partition's
-  registers at 6.56 ns, and four clkbuf_16 cells go in at the register
-  tree's root (tree-stage trial after T12, placement parasitics).
+* A register or SRAM clock pin more than 100 um from its leaf buffer gets a
+  clkbuf_8 beside it. Where a branch point of the tree falls on an SRAM, the
+  builder puts the leaf buffer at the SRAM's edge, and in run T12 one leaf
+  above u_lookup2.u_ram_a drove capture registers 500 um away below it. Run
+  T13 took 130 of these buffers.
 
 The partition's registers sit behind its clock pin by the partition's own
-insertion, 2.48 ns at ss_100C_1v60 (the mean of the shortest and longest
-clock paths of its final view, run G8). A clkbuf_16 adds about 0.4 ns at ss
+insertion, 2.58 ns at ss_100C_1v60 (the mean of the shortest and longest
+clock paths of its final view, run G10). A clkbuf_16 adds about 0.4 ns at ss
 even when lightly loaded, so the earliest that the partition pins can be
-reached is the port, the trunk with two repeaters and three levels of the
-partition tree, 3.85 ns, and the partition's registers are clocked at
-6.33 ns. This sets the target insertion of the top's registers. Their own
-tree reaches 5.68 ns, so three clkbuf_16 cells are added at its root, behind
-the port buffer, until the top's registers and the partition's registers
-agree within half a buffer. Each clock gate whose registers are then early
-gets clkbuf_4 cells ahead of its clock input in the same way (a clkbuf_4 adds
-about 0.4 ns at ss).
+reached is the port, the trunk with its repeaters, three levels of the
+partition tree and the pin buffer, 4.07 ns, and the partition's registers are
+clocked at 6.65 ns. This sets the target insertion of the top's registers.
+Their own tree reaches 5.69 ns, so clkbuf_16 cells are added at its root,
+behind the port buffer, until the top's registers and the partition's
+registers agree within half a buffer or four cells are in. Each clock gate
+whose registers are then early gets clkbuf_4 cells ahead of its clock input
+in the same way (a clkbuf_4 adds about 0.4 ns at ss).
 
-After the tree of run T11, with placement parasitics, the groups came out as
-follows (mean clock arrival in ns, skew within the group in parentheses).
+After the tree of run T13, with placement parasitics, the groups came out as
+follows (mean clock arrival in ns, skew within the group in parentheses, and
+the worst clock edge at tt).
 
-========================  ===============  ===============  ===============
-group                     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
-========================  ===============  ===============  ===============
-top registers             6.328 (0.793)    3.690 (0.451)    2.558 (0.301)
-gated registers           6.299 (0.380)    3.609 (0.198)    2.473 (0.146)
-SRAM clock pins           6.290 (0.686)    3.674 (0.404)    2.550 (0.273)
-partition registers       6.328 (0.144)    3.670 (0.132)    2.529 (0.122)
-========================  ===============  ===============  ===============
+========================  ===============  ===============  ===============  ==========
+group                     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     edge, tt
+========================  ===============  ===============  ===============  ==========
+top registers             6.546 (0.804)    3.810 (0.467)    2.639 (0.316)    160.7 ps
+gated registers           6.509 (0.834)    3.725 (0.452)    2.551 (0.303)    175.3 ps
+SRAM clock pins           6.646 (0.594)    3.869 (0.343)    2.680 (0.236)    194.2 ps
+partition registers       6.648 (0.019)    3.822 (0.016)    2.608 (0.015)    166.9 ps
+========================  ===============  ===============  ===============  ==========
 
 The partition row is the pin arrival plus the view's insertion at each
-corner. These figures come from scripts/clock_groups.tcl, which reports the
-same groups on any database of the top, and the integration notes give them
-for the final layout.
+corner, and its edge is that of the pins. Edges over 150 ps at tt are left to
+the ECO's leaf repair after routing. These figures come from
+scripts/clock_groups.tcl, which reports the same groups on any database of
+the top, and the integration notes give them for the final layout.
 
 Port budgets
 ------------
