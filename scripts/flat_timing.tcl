@@ -98,9 +98,43 @@ if {!$no_spef} {
 
 # CONSTRAINTS
 # The layout is routed, so the SDC propagates the clocks and takes its port
-# budgets from their mean arrival.
+# budgets from their mean arrival. Each level's own timing sees a partition as
+# a block, whose registers that mean leaves out. Here they are registers of
+# the flat netlist, and in run T12 they moved the top's reference register
+# 0.33 ns later than sign-off's. The session therefore reads a copy of the SDC
+# in which the mean passes over the clock pins inside the partition instances.
+set source [open $sdc_file]
+set sdc_text [read $source]
+close $source
+set budget_procedures {source /opt/signoff/sdc.tcl}
+if {[string first $budget_procedures $sdc_text] < 0} {
+  fail "$sdc_file does not read $budget_procedures"
+  finish
+}
+set top_registers_only [format {
+rename ::clock_arrival::latencies ::clock_arrival::latencies_with_partitions
+proc ::clock_arrival::latencies {{skip {}}} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies_with_partitions $skip] {
+    dict for {pin corners} $pins {
+      if {[lindex [split [sta::get_full_name $pin] /] 0] ni {%s}} {
+        dict set found $clock $pin $corners
+      }
+    }
+  }
+  return $found
+}
+} $instances]
+set flat_sdc $flat_dir/views/[file rootname [file tail $sdc_file]]_${mode}_${corner}_flat.sdc
+set target [open $flat_sdc w]
+puts -nonewline $target [string map [list $budget_procedures "$budget_procedures\n$top_registers_only"] $sdc_text]
+close $target
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $flat_sdc
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock register
+  puts "port budgets of $clock from $register"
+}
 # clk_core and apb_clk share no period, and their crossings carry their own
 # bounds, so the timer's note on this is left out of every search.
 suppress_msg 1010
