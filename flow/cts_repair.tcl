@@ -29,14 +29,22 @@ report_stage $build_dir/6_cts_before_repair.rpt
 array set max_wire_length {gapfit {} mmtp {-max_wire_length 1000}}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 repair_design {*}$max_wire_length($level)
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+
+# SETUP MARGIN
+# The partition's placement estimate reads about 0.55 ns better than its
+# extraction on the worst endpoints (run G8), so its tree stage repairs setup
+# to a margin of 0.5 ns. On G10's tree (trial G10m) that cost 1,434 um2 of
+# cells and took the routed miss from -1.369 to -0.728 ns (TNS -77.19 to
+# -11.33 ns). The top repairs setup again at its global route.
+array set setup_margin {gapfit 0.5 mmtp 0.05}
+repair_timing -setup -setup_margin $setup_margin($level) -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 
 # Legalizing the hold buffers moves cells on setup paths, so setup is repaired
 # once more after it.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin($level) -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
