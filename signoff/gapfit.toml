@@ -58,13 +58,6 @@ name = ["scan_*"]
 input_pct = [0, 80]
 output_pct = [0, 80]
 
-# Scan data in the functional mode
-[[crossing]]
-scheme = "static"
-modes = ["func"]
-from = ["scan_in"]
-reason = "scan data is held in functional use, where scan_en at 0 keeps every scan flip-flop on D, so the functional SDC leaves it untimed for setup; flat timing fails on any SCE pin that the mode does not hold at 0"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
