@@ -6,79 +6,91 @@ figures at ss_100C_1v60 in the functional mode, with the parasitics of the
 stage reached. Hold, overflow and DRC columns stay empty until a run reaches
 the stage that measures them. Area is the standard-cell area of the level.
 
-===  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
-run  level   stage reached      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC     area (um2)     record
-===  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
-S1   gapfit  solver, synthesis  -6.383    -163.2                                 125,935        Solver depth at the slow corner
-S2   gapfit  solver, synthesis  -0.51                                            128,698        Solver depth at the slow corner
-Y1   gapfit  synthesis                                                           312,054        First synthesis of both levels
-Y2   mmtp    synthesis                                                           224,515        First synthesis of both levels
-G1   gapfit  placement          -0.542    -3.754                                 383,565        Partition placement
-G2   gapfit  placement          -0.047    -0.168                                 381,906        Partition placement
-G3   gapfit  placement          -0.461    -0.916                                 392,790        Partition placement
-T1   mmtp    placement          -0.038    -0.060                                 335,982        Top-level placement
-T2   mmtp    placement          -5.209    -475.4                                 about 428,000  Top-level placement
-T3   mmtp    placement          -0.017    -0.017                                 340,035        Top-level placement
-G4   gapfit  clock tree         -0.508    -1.466    +0.048                       411,965        Partition scan, clock tree and routing
-G4   gapfit  global route       -3.077    -354.7    +0.064     0                 411,965        Partition scan, clock tree and routing
-G4   gapfit  detailed route                                              31,350  411,965        Partition scan, clock tree and routing
-T4   mmtp    placement          -0.886    -4.072                                 362,903        Top-level scan, clock tree and routing
-T5   mmtp    clock tree         -0.868    -9.341    +0.050                       381,047        Top-level scan, clock tree and routing
-T5   mmtp    global route                                      100,671           381,047        Top-level scan, clock tree and routing
-G5   gapfit  placement          -0.126    -0.324                                 392,944        Top-level scan, clock tree and routing
-T6   mmtp    placement          -0.765    -7.415                                 348,196        Top-level scan, clock tree and routing
-G6   gapfit  placement          -0.047    -0.080                                 391,841        Partition to GDS
-G6   gapfit  clock tree         +0.057    0.000     +0.052                       408,581        Partition to GDS
-G6   gapfit  global route       -1.549    -338.0    +0.050     0                 408,581        Partition to GDS
-G6   gapfit  detailed route     -0.814    -69.48    +0.042     0         0       411,266        Partition to GDS
-G6   gapfit  ECO, GDS           -0.043    -0.043    +0.051     0         0       412,492        Partition to GDS
-F1   mmtp    placement          -7.894    -627.2                                 479,768        Top floorplan for routing
-F2   mmtp    global route       -0.583    -0.978               2                 about 365,000  Top floorplan for routing
-F3   mmtp    global route       -0.069    -0.087               0                 353,467        Top floorplan for routing
-T7   mmtp    placement          -0.053    -0.078                                 356,199        Top floorplan for routing
-T7   mmtp    clock tree         +0.053    0.000     +0.050                       383,896        Top floorplan for routing
-T7   mmtp    global route       -1.507    -86.10    +0.014     0                 383,896        Top floorplan for routing
-T7   mmtp    detailed route     -2.122    -123.0    -0.019     0         0       400,229        Top floorplan for routing
-T7   mmtp    ECO round 1        -3.094    -124.5    -0.010     0         0       410,062        Top floorplan for routing
-T8   mmtp    placement          0.000     0.000                                  345,647        Both levels to GDS
-T8   mmtp    clock tree         +0.050    0.000     +0.029                       373,383        Both levels to GDS
-T9   mmtp    placement          -0.014    -0.014                                 345,435        Both levels to GDS
-T9   mmtp    clock tree         +0.050    0.000     -0.023                       371,563        Both levels to GDS
-T9   mmtp    global route       -2.883    -86.93    -0.212     0                 371,563        Both levels to GDS
-T9   mmtp    detailed route     -3.340    -104.8    -0.010     0         0       380,296        Both levels to GDS
-G7   gapfit  ECO, GDS           -0.036    -0.079    +0.030     0         0       412,497        Both levels to GDS
-T9   mmtp    ECO round 1, GDS   -1.470    -31.56    -0.439     0         0       385,177        Both levels to GDS
-G8   gapfit  placement          -0.047    -0.080                                 391,841        Top clock balance
-G8   gapfit  clock tree         +0.057    0.000     +0.052                       408,581        Top clock balance
-G8   gapfit  global route       -1.549    -338.0    +0.050     0                 408,581        Top clock balance
-G8   gapfit  detailed route     -0.775    -63.61    +0.049     0         0       411,266        Top clock balance
-G8   gapfit  ECO, GDS           -0.045    -0.223    +0.032     0         0       412,583        Top clock balance
-T10  mmtp    placement          -0.014    -0.014                                 342,430        Top clock balance
-T10  mmtp    clock tree         +0.054    0.000     +0.003                       367,949        Top clock balance
-T10  mmtp    global route       -2.708    -75.13    -0.145     0                 367,949        Top clock balance
-T10  mmtp    detailed route     -0.518    -9.279    -0.051     0         0       384,965        Top clock balance
-T10  mmtp    ECO round 1, GDS   -0.345    -3.997    -0.239     0         0       388,852        Top clock balance
-T11  mmtp    clock tree         +0.055    0.000     +0.052                       407,397        Top clock tree and long lanes
-T11  mmtp    global route       -1.969    -87.46    -0.141     0                 407,397        Top clock tree and long lanes
-T11  mmtp    detailed route     -0.653    -23.85    -0.072     0         0       423,127        Top clock tree and long lanes
-T11  mmtp    ECO round 1        -0.956    -24.56    -0.195     0         0       about 425,000  Top clock tree and long lanes
-T11  mmtp    ECO round 2, GDS   -0.582    -10.66    -0.042     0         0       425,893        Top clock tree and long lanes
-G9   gapfit  placement          -0.080    -1.063                                 401,058        Partition setup at global route
-G9   gapfit  clock tree         -0.019    -0.019    +0.050                       420,304        Partition setup at global route
-G9   gapfit  global route       -1.023    -169.6    +0.030     0                 420,304        Partition setup at global route
-G9   gapfit  detailed route     -1.041    -8.268    +0.009     0         0       423,200        Partition setup at global route
-G8e  gapfit  ECO round 1        -0.134    -1.463    +0.011     0         0       412,359        ECO repair and flow agreement
-G10  gapfit  placement          -0.029    -0.039                                 391,862        Partition at the derived budgets
-G10  gapfit  clock tree         +0.030    0.000     -0.034                       408,433        Partition at the derived budgets
-G10  gapfit  global route       -1.870    -319.3    +0.038     0                 408,433        Partition at the derived budgets
-G10  gapfit  detailed route     -1.369    -77.19    +0.009     0         0       411,518        Partition at the derived budgets
-G10  gapfit  ECO round 1, GDS   -0.394    -15.51    -0.008     0         0       413,585        Partition at the derived budgets
-T12  mmtp    clock tree         +0.055    0.000     +0.050                       372,156        Top with the new ECO and 1,000 um wires
-T12  mmtp    global route       -2.290    -61.60    -0.113     0                 372,156        Top with the new ECO and 1,000 um wires
-T12  mmtp    detailed route     -0.312    -2.147    -0.018     0         0       387,950        Top with the new ECO and 1,000 um wires
-T12  mmtp    ECO round 1        -0.132    -0.194    -0.190     0         0                      Top with the new ECO and 1,000 um wires
-T12  mmtp    ECO round 2, GDS   +0.023    0.000     +0.043     0         0       393,232        Top with the new ECO and 1,000 um wires
-===  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
+====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
+run   level   stage reached      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC     area (um2)     record
+====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
+S1    gapfit  solver, synthesis  -6.383    -163.2                                 125,935        Solver depth at the slow corner
+S2    gapfit  solver, synthesis  -0.51                                            128,698        Solver depth at the slow corner
+Y1    gapfit  synthesis                                                           312,054        First synthesis of both levels
+Y2    mmtp    synthesis                                                           224,515        First synthesis of both levels
+G1    gapfit  placement          -0.542    -3.754                                 383,565        Partition placement
+G2    gapfit  placement          -0.047    -0.168                                 381,906        Partition placement
+G3    gapfit  placement          -0.461    -0.916                                 392,790        Partition placement
+T1    mmtp    placement          -0.038    -0.060                                 335,982        Top-level placement
+T2    mmtp    placement          -5.209    -475.4                                 about 428,000  Top-level placement
+T3    mmtp    placement          -0.017    -0.017                                 340,035        Top-level placement
+G4    gapfit  clock tree         -0.508    -1.466    +0.048                       411,965        Partition scan, clock tree and routing
+G4    gapfit  global route       -3.077    -354.7    +0.064     0                 411,965        Partition scan, clock tree and routing
+G4    gapfit  detailed route                                              31,350  411,965        Partition scan, clock tree and routing
+T4    mmtp    placement          -0.886    -4.072                                 362,903        Top-level scan, clock tree and routing
+T5    mmtp    clock tree         -0.868    -9.341    +0.050                       381,047        Top-level scan, clock tree and routing
+T5    mmtp    global route                                      100,671           381,047        Top-level scan, clock tree and routing
+G5    gapfit  placement          -0.126    -0.324                                 392,944        Top-level scan, clock tree and routing
+T6    mmtp    placement          -0.765    -7.415                                 348,196        Top-level scan, clock tree and routing
+G6    gapfit  placement          -0.047    -0.080                                 391,841        Partition to GDS
+G6    gapfit  clock tree         +0.057    0.000     +0.052                       408,581        Partition to GDS
+G6    gapfit  global route       -1.549    -338.0    +0.050     0                 408,581        Partition to GDS
+G6    gapfit  detailed route     -0.814    -69.48    +0.042     0         0       411,266        Partition to GDS
+G6    gapfit  ECO, GDS           -0.043    -0.043    +0.051     0         0       412,492        Partition to GDS
+F1    mmtp    placement          -7.894    -627.2                                 479,768        Top floorplan for routing
+F2    mmtp    global route       -0.583    -0.978               2                 about 365,000  Top floorplan for routing
+F3    mmtp    global route       -0.069    -0.087               0                 353,467        Top floorplan for routing
+T7    mmtp    placement          -0.053    -0.078                                 356,199        Top floorplan for routing
+T7    mmtp    clock tree         +0.053    0.000     +0.050                       383,896        Top floorplan for routing
+T7    mmtp    global route       -1.507    -86.10    +0.014     0                 383,896        Top floorplan for routing
+T7    mmtp    detailed route     -2.122    -123.0    -0.019     0         0       400,229        Top floorplan for routing
+T7    mmtp    ECO round 1        -3.094    -124.5    -0.010     0         0       410,062        Top floorplan for routing
+T8    mmtp    placement          0.000     0.000                                  345,647        Both levels to GDS
+T8    mmtp    clock tree         +0.050    0.000     +0.029                       373,383        Both levels to GDS
+T9    mmtp    placement          -0.014    -0.014                                 345,435        Both levels to GDS
+T9    mmtp    clock tree         +0.050    0.000     -0.023                       371,563        Both levels to GDS
+T9    mmtp    global route       -2.883    -86.93    -0.212     0                 371,563        Both levels to GDS
+T9    mmtp    detailed route     -3.340    -104.8    -0.010     0         0       380,296        Both levels to GDS
+G7    gapfit  ECO, GDS           -0.036    -0.079    +0.030     0         0       412,497        Both levels to GDS
+T9    mmtp    ECO round 1, GDS   -1.470    -31.56    -0.439     0         0       385,177        Both levels to GDS
+G8    gapfit  placement          -0.047    -0.080                                 391,841        Top clock balance
+G8    gapfit  clock tree         +0.057    0.000     +0.052                       408,581        Top clock balance
+G8    gapfit  global route       -1.549    -338.0    +0.050     0                 408,581        Top clock balance
+G8    gapfit  detailed route     -0.775    -63.61    +0.049     0         0       411,266        Top clock balance
+G8    gapfit  ECO, GDS           -0.045    -0.223    +0.032     0         0       412,583        Top clock balance
+T10   mmtp    placement          -0.014    -0.014                                 342,430        Top clock balance
+T10   mmtp    clock tree         +0.054    0.000     +0.003                       367,949        Top clock balance
+T10   mmtp    global route       -2.708    -75.13    -0.145     0                 367,949        Top clock balance
+T10   mmtp    detailed route     -0.518    -9.279    -0.051     0         0       384,965        Top clock balance
+T10   mmtp    ECO round 1, GDS   -0.345    -3.997    -0.239     0         0       388,852        Top clock balance
+T11   mmtp    clock tree         +0.055    0.000     +0.052                       407,397        Top clock tree and long lanes
+T11   mmtp    global route       -1.969    -87.46    -0.141     0                 407,397        Top clock tree and long lanes
+T11   mmtp    detailed route     -0.653    -23.85    -0.072     0         0       423,127        Top clock tree and long lanes
+T11   mmtp    ECO round 1        -0.956    -24.56    -0.195     0         0       about 425,000  Top clock tree and long lanes
+T11   mmtp    ECO round 2, GDS   -0.582    -10.66    -0.042     0         0       425,893        Top clock tree and long lanes
+G9    gapfit  placement          -0.080    -1.063                                 401,058        Partition setup at global route
+G9    gapfit  clock tree         -0.019    -0.019    +0.050                       420,304        Partition setup at global route
+G9    gapfit  global route       -1.023    -169.6    +0.030     0                 420,304        Partition setup at global route
+G9    gapfit  detailed route     -1.041    -8.268    +0.009     0         0       423,200        Partition setup at global route
+G8e   gapfit  ECO round 1        -0.134    -1.463    +0.011     0         0       412,359        ECO repair and flow agreement
+G10   gapfit  placement          -0.029    -0.039                                 391,862        Partition at the derived budgets
+G10   gapfit  clock tree         +0.030    0.000     -0.034                       408,433        Partition at the derived budgets
+G10   gapfit  global route       -1.870    -319.3    +0.038     0                 408,433        Partition at the derived budgets
+G10   gapfit  detailed route     -1.369    -77.19    +0.009     0         0       411,518        Partition at the derived budgets
+G10   gapfit  ECO round 1, GDS   -0.394    -15.51    -0.008     0         0       413,585        Partition at the derived budgets
+T12   mmtp    clock tree         +0.055    0.000     +0.050                       372,156        Top with the new ECO and 1,000 um wires
+T12   mmtp    global route       -2.290    -61.60    -0.113     0                 372,156        Top with the new ECO and 1,000 um wires
+T12   mmtp    detailed route     -0.312    -2.147    -0.018     0         0       387,950        Top with the new ECO and 1,000 um wires
+T12   mmtp    ECO round 1        -0.132    -0.194    -0.190     0         0                      Top with the new ECO and 1,000 um wires
+T12   mmtp    ECO round 2, GDS   +0.023    0.000     +0.043     0         0       393,232        Top with the new ECO and 1,000 um wires
+G10m  gapfit  clock tree         +0.501    0.000     -0.135                       409,867        Partition tree stage with a setup margin
+G10m  gapfit  global route       -1.167    -206.8    -0.108     0                 409,867        Partition tree stage with a setup margin
+G10m  gapfit  detailed route     -0.728    -11.33    +0.017     0         0       413,273        Partition tree stage with a setup margin
+G11   gapfit  clock tree         +0.501    0.000     -0.135                       409,867        Partition tree stage with a setup margin
+G11   gapfit  global route       -1.167    -206.8    -0.108     0                 409,867        Partition tree stage with a setup margin
+G11   gapfit  detailed route     -0.728    -11.33    +0.016     0         0       413,273        Partition tree stage with a setup margin
+G11   gapfit  ECO round 1, GDS   -0.246    -3.485    -0.007     0         0       414,405        Partition tree stage with a setup margin
+T13   mmtp    clock tree         +0.043    0.000     +0.051                       374,365        Top on the partition at the derived budgets
+T13   mmtp    global route       -1.128    -53.75    -0.103     0                 374,365        Top on the partition at the derived budgets
+T13   mmtp    detailed route     -0.400    -7.628    -0.052     0         0       390,964        Top on the partition at the derived budgets
+T13   mmtp    ECO round 1        -0.185    -2.195    +0.031     0         0                      Top on the partition at the derived budgets
+T13   mmtp    ECO round 2, GDS   -0.035    -0.035    +0.049     0         0       395,348        Top on the partition at the derived budgets
+====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
 netlist with no wires. From G4 on, setup is at ss_100C_1v60 and hold at
@@ -96,7 +108,10 @@ the extraction, from its synthesis on, and its placement and tree figures are
 on that fitted estimate. G8e is one round of the new ECO script on G8's
 routed database, timed with the SDC of G8. G10 is the partition at the
 derived port budgets, finished from its first ECO round after the second
-crashed. T12 reuses T10's placement and reads G8's final views. F1 to F3 are floorplan trials of the top on the partition of
+crashed. T12 reuses T10's placement and reads G8's final views. G10m is a trial on
+G10's tree at 4 threads, timed at ss only after routing. G11 reuses G10's
+placement. T13 reuses T10's placement and reads G10's final views, and its
+areas are those of the utilization script. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 
