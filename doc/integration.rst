@@ -185,20 +185,21 @@ Known misses
 The block is not signed off. Each miss stands in the project's pending list
 with its figure and the run that measured it:
 
-* The partition views in the top (run G8) miss setup by 0.045 ns on 8 of
-  7,675 endpoints. The partition at the derived budgets (run G10) meets every
-  port budget and misses setup by 0.394 ns on 129 endpoints, hold by
-  0.008 ns on 2, and clock slew on 14 pins, after one ECO round.
-* 264 pins of the top are over the 1 ns slew limit at ss_100C_1v60, most of
-  them antenna diodes, and three SRAM output pins over their capacitance
-  limit (run T12).
-* 39 clock pins of gated SRAM capture registers have 267.9 ps of slew at
-  tt_025C_1v80 (the limit is 150 ps), and the partition clock pins see an
-  edge of 1.0 ns at ss_100C_1v60, because two tree leaves each drive two
-  pins 1.1 mm apart through antenna diodes (run T12).
-* The top's cells take 47.4% of its free area against the 44% target with
-  3 points of tolerance.
-* Flat timing of T12 with G8 misses setup by 0.214 ns at ss_100C_1v60 on a
-  hit input, counted from a reference register 0.33 ns later than sign-off's.
-  At ff_n40C_1v95 the ``cal_*`` lanes arrive up to 0.14 ns before the
-  partition's 0.2 ns floor, which G8's views did not ask of the top.
+* The partition misses setup by 0.246 ns on 44 endpoints of its residual
+  stage, hold by 0.007 ns on 2 divider endpoints at ff_n40C_1v95, and clock
+  slew on 18 pins (170.8 ps), after one ECO round (run G11). Its second ECO
+  round crashes OpenROAD. G10, whose views the top of run T13 reads, misses
+  setup by 0.394 ns and meets every port budget in its own sign-off.
+* The top's final stage misses setup by 0.035 ns on one hit input path in
+  the flow's own report, and its sign-off run was cut off before a verdict
+  (run T13). In T12's sign-off, 264 pins were over the 1 ns slew limit at
+  ss_100C_1v60, most of them antenna diodes, and three SRAM output pins over
+  their capacitance limit.
+* Eight register leaves of the top drive their clock pins with up to
+  222.8 ps of slew at tt_025C_1v80, against 150 ps (run T13).
+* The top's cells take 47.6% of its free area against the 44% target with
+  3 points of tolerance (run T13).
+* Flat timing of T12 with G8 misses setup only on G8's own 0.045 ns path at
+  ss_100C_1v60. At ff_n40C_1v95 the ``cal_*`` lanes arrive up to 0.14 ns
+  before the partition's 0.2 ns floor, which G8's views did not ask of the
+  top. Flat timing of T13 was not run.

@@ -7,38 +7,33 @@ with one rejection pass, and sends one combined 64-bit vector to the sector
 logic. It runs on sky130hd at 80.16 MHz (signoff corner ss, 1.60 V, 100 C) as
 a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
-![Top level after its second ECO round, run T12](runs/pictures/mmtp_final.png)
+![Top level after its second ECO round, run T13](runs/pictures/mmtp_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit 7146c5f. The
-top (run T12) passes setup and hold at every corner in sign-off, with port
-skew, DRC, LVS (partitions and SRAMs as black boxes), antennas, power and IR
-drop. It leaves open clock slew on 39 gated SRAM capture registers, slew on
-264 pins (most of them antenna diodes), three SRAM output pins over their
-capacitance, and 47.4% of its free area against 44% (3 points allowed). Its
-sign-off run also failed crossings on the scan inputs, which the functional
-mode now leaves untimed for setup. They are now listed as static crossings,
-and a crossings run on T12 then passed. The flow's final timing report agrees
-with sign-off to the picosecond at every corner. T12 reads the final views of
-partition run G8, which sign-off leaves open at -0.045 ns of setup. The partition is now constrained by port budgets derived
-from the top's lanes. Run G10 meets them at every port, but its own setup is
-open at -0.394 ns, because the partition's second ECO round crashes
-OpenROAD, so the flow takes one round. Flat timing of T12 with G8 passes in
-the shift mode at ss and misses setup by 0.214 ns in the functional mode at
-ss. At ff it misses only the new 0.2 ns floor on the `cal_*` inputs, which
-G8's views did not ask of the top.
+latest layouts are run G11 at the partition and run T13 at the top (on G10's
+partition views), both built by make from the committed scripts. Their
+sign-off runs were cut off before a verdict, so the last whole sign-off runs
+are T12 at the top and G10 at the partition. G11 repairs setup at its tree
+stage to a 0.5 ns margin and ends at -0.246 ns after its one ECO round (G10
+-0.394 ns). T13's final stage reads -0.035 ns of setup on one hit input path
+in the flow's own report, and hold passes at ss, tt and ff. Clock slew misses
+150 ps on eight top leaves (222.8 ps at tt) and on 18 partition pins
+(170.8 ps). The top's cells take 47.6% of its free area against 44% (3 points
+allowed). Flat timing of T12 with G8, with the top's budgets counted from its
+own registers, misses setup only on G8's own -0.045 ns path.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | mmtp +0.023 ns in sign-off and in the flow's final report; gapfit -0.045 ns in G8 on 8 of 7,675 endpoints, -0.394 ns in G10 on 129 of 7,659 endpoints | T12, G8, G10 |
-| hold, ff_n40C_1v95 | 50 ps uncertainty, no miss | mmtp +0.043 ns at ff, +0.039 ns at tt, +0.085 ns at ss; gapfit passes in G8, -0.008 ns on 2 endpoints in G10 | T12, G8, G10 |
-| flat timing, both levels | the targets at every instance | func ss setup -0.214 ns (TNS -1.668 ns), hold +0.085 ns; func ff passes setup and hold (+0.043 ns); shift passes at ss; the partition budgets pass at ss and miss the 0.2 ns floor on `cal_*` at ff (earliest 0.060 ns) | T12 with G8 |
+| core clock, ss_100C_1v60 | 12.475 ns | mmtp +0.023 ns in sign-off (T12), -0.035 ns on one endpoint in the flow's final report (T13); gapfit -0.394 ns in G10's sign-off on 129 of 7,659 endpoints, -0.246 ns in G11's (TNS -3.485 ns) | T12, T13, G10, G11 |
+| hold, ff_n40C_1v95 | 50 ps uncertainty, no miss | mmtp +0.049 ns at ff, +0.119 ns at tt, +0.248 ns at ss in the flow's final report; gapfit -0.007 ns on 2 endpoints | T13, G11 |
+| flat timing, both levels | the targets at every instance | func ss setup -0.045 ns (TNS -0.893 ns) on the partition's own path, hold +0.085 ns; func ff passes setup and hold (+0.043 ns); shift passes at ss; the partition budgets pass at ss and miss the 0.2 ns floor on `cal_*` at ff (earliest 0.060 ns) | T12 with G8 |
 | partition port budgets | derived in the specification | G10 meets every one in its own sign-off (`cal_*` +0.596 ns, `rst_core_n` +0.315 ns, `fit_*` +2.674 ns, hold at the floor +0.077 ns) | G10 |
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 49.9% at the final placement | G10 |
-| top utilization | 44% | 44.8% after the tree, 46.7% after routing, 47.4% at the final placement (T11: 51.3%) | T12 |
+| top utilization | 44% | 45.1% after the tree, 47.1% after routing, 47.6% at the final placement (T12: 47.4%) | T13 |
 | channels between partitions | at most 35 um | 10.12 um | T12 |
 | die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T12, G10 |
 | scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G8, T12 |
@@ -48,7 +43,7 @@ G8's views did not ask of the top.
 | mutants | 85% of all, 70% in control | 28 of 30, 15 of 20 in control | bench |
 | static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.009% on each rail (G8); top 0.047% (estimate: 5 mW per SRAM) | G8, T12 |
 | DRC, LVS | clean | gapfit clean; top clean, with the partitions and SRAMs as black boxes | G10, T12 |
-| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean | top: port skew 0.439 ns, clock slew 267.9 ps on 39 of 3,885 pins; gapfit: 165.5 ps on 14 of 3,833 pins after one ECO round (G8 passes) | T12, G10 |
+| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean | top: port skew 0.439 ns (T12), clock slew 222.8 ps on eight leaves (T13, from `make clock-groups`); gapfit: 170.8 ps on 18 of 3,833 pins after one ECO round | T12, T13, G11 |
 
 Figures rest on the SRAM's typical-only view wherever a path touches an SRAM,
 so those are estimates. The run records are in the runs folder, with the
@@ -115,35 +110,27 @@ link to a cache folder, and a fresh checkout starts empty.
 ## Open items
 
 Every known miss stands in signoff/pending, with its figure and run. The run
-records "Top with the new ECO and 1,000 um wires", "Partition at the derived
-budgets" and "ECO repair and flow agreement" give the causes found so far:
+records "Partition tree stage with a setup margin" and "Top on the partition
+at the derived budgets" give the causes found so far:
 
 * The partition's second ECO round crashes OpenROAD in the resizer's first
   cell swap, in the global router's callback on the database
-  (`grt::GlobalRouter::addDirtyNet`), as in G9. The flow takes one round,
-  and G10 stays at -0.394 ns of setup. The first round no longer stops on
-  RSZ-0074 at either level, since the ECO times changed nets from their
-  placement and routes them afresh.
-* The partition tree of the top ends in two leaves that each drive two
-  partition pins 1.1 mm apart, and antenna repair hung 53 and 24 diodes on
-  those nets, so the pins see a 1.0 ns edge at ss. The clock stage now gives
-  each pin a clkbuf_16 beside it. At the tree stage that took the pins' edge
-  from 878.6 to 284.1 ps at ss for one more root delay buffer, but it has not
-  been routed.
-* The ECO splits slow gated leaves with clkbuf_4 cells after routing, which
-  leaves 39 SRAM capture clock pins at 267.9 ps at tt. The splits belong in
-  the clock stage, before routing.
-* Buffering at 1,000 um brought the top to 47.4% of its free area (T11:
-  51.3%) but left 7,660 antenna diodes, most of the 264 pins over the slew
-  limit.
-* Flat timing counts the top's port budgets from a mean that takes in the
-  partitions' registers, 0.33 ns later than sign-off's, and misses a hit
-  input by 0.214 ns there.
+  (`grt::GlobalRouter::addDirtyNet`), as in G9 and G10, also with the
+  global-route guides cleared and without the SPEF. The flow takes one
+  round, so setup must nearly close before routing. G11 repairs the tree
+  stage to a 0.5 ns margin and leaves -0.246 ns on the residual stage's
+  worst-hit search.
+* The clock stage now splits long leaves of the top with clkbuf_8 cells
+  (130 in T13), which took the partition pins from 649.4 to 167.0 ps at tt,
+  but eight register leaves still carry 6 to 16 loads along a long route at
+  up to 222.8 ps.
+* The top holds 7,648 antenna diodes and 47.6% of its free area.
+* T13's sign-off and flat timing were cut off before a verdict, and the top
+  has not been built on G11's views.
 
-`make signoff` has not been run as one command. T12 was made by make from
-T10's placement with the partition held at G8, and G10 by make in a
-checkout of its own, finished from its first ECO round after the second
-crashed.
+`make signoff` has not yet been run as one command to its end. G11 and T13
+were made by make in checkouts of their own, reusing G10's and T10's
+placements.
 
 ## Documents
 
