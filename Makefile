@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: scan-shift-gapfit scan-shift-mmtp clock-groups flat-timing flat-timing-test signoff congestion-pictures handoff \
-        check-top-gds top-gds-test
+        check-top-gds top-gds-test signoff-record
 .PHONY: all FORCE gapfit gapfit-synth gapfit-floorplan gapfit-pdn gapfit-place gapfit-plan gapfit-abstract gapfit-images \
         mmtp-synth ci ci-gapfit run-pictures clean-gapfit reset-four-state
 
@@ -181,12 +181,12 @@ endef
 
 PYTHON_EXE ?= python3
 
-# The top takes two ECO rounds. The second mends the hold misses that the
-# first round's clock leaf splits put on chain inputs (run T10, -0.239 ns). A
-# round of the top takes about an hour, most of it in detailed routing. The
-# partition takes one, because OpenROAD crashed in the second round's first
-# cell swap in runs G9 and G10.
-ECO_ROUNDS_gapfit := 1
+# Both levels take two ECO rounds. At the top the second mends the hold
+# misses that the first round's clock leaf splits put on chain inputs (run
+# T10, -0.239 ns). At the partition it took setup from -0.276 to -0.052 ns on
+# G12's first round. A third partition round crashed OpenROAD in the resizer's
+# buffering (grt::GlobalRouter::getPinGridPositions), so there are two.
+ECO_ROUNDS_gapfit := 1 2
 ECO_ROUNDS_mmtp := 1 2
 $(eval $(call late_stages,gapfit,,))
 $(eval $(call late_stages,mmtp,$(GAPFIT_LIBS),build/gapfit/8_final.gds,flow/top_clock.tcl))
@@ -253,6 +253,10 @@ scan-shift-gapfit scan-shift-mmtp: scan-shift-%: build/%/8_final.odb build/gapfi
 # CLOCK GROUPS
 # Insertion, skew and slew of the top's clock groups on the final layout, with
 # the ECO stage's extraction at each corner.
+# runs/signoff.csv from the last sign-off run of each level
+signoff-record:
+	python3 scripts/signoff_record.py
+
 clock-groups: build/mmtp/8_final.odb
 	for corner in $(CORNERS); do \
 	  LEVEL=mmtp CORNER=$$corner DATABASE=build/mmtp/8_final.odb SPEF=build/mmtp/7_eco_$$corner.spef \

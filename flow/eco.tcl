@@ -105,9 +105,11 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0}
       puts "eco: [lindex $args 0] stopped: $message"
     }
   }
-  if {$electrical_miss} {
-    try_repair repair_design -slew_margin 10 -cap_margin 10
-  }
+  # repair_design goes first even with nothing to repair. A round that began
+  # with repair_timing crashed OpenROAD at its first cell swap, in the global
+  # router's callback (grt::GlobalRouter::addDirtyNet), on G9, G10 and G12;
+  # G12's second round with repair_design first ran to its end.
+  try_repair repair_design -slew_margin 10 -cap_margin 10
   # Changed nets are timed from their placement estimate until they are routed.
   # A trial round on G8 predicted +0.053 ns and routed at -0.134 ns, so setup is
   # repaired with a margin of 0.2 ns.
@@ -201,7 +203,8 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0}
 # ANTENNAS
 # Diodes go next to the gates that the routed wires break the rule on, and the
 # router then joins them.
-for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+# T14's top still had one net left after three passes (22, 5, 2, 1).
+for {set pass 1} {$pass <= 5 && [check_antennas] > 0} {incr pass} {
   repair_antennas sky130_fd_sc_hd__diode_2
   detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
