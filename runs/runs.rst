@@ -90,6 +90,18 @@ T13   mmtp    global route       -1.128    -53.75    -0.103     0               
 T13   mmtp    detailed route     -0.400    -7.628    -0.052     0         0       390,964        Top on the partition at the derived budgets
 T13   mmtp    ECO round 1        -0.185    -2.195    +0.031     0         0                      Top on the partition at the derived budgets
 T13   mmtp    ECO round 2, GDS   -0.035    -0.035    +0.049     0         0       395,348        Top on the partition at the derived budgets
+G12   gapfit  clock tree         +0.501    0.000     -0.135                                      First make signoff runs
+G12   gapfit  global route       -1.167    -206.8    -0.108     0                                First make signoff runs
+G12   gapfit  detailed route     -0.746    -10.12    +0.016     0         0                      First make signoff runs
+G12   gapfit  ECO round 1, GDS   -0.276    -2.758    -0.006     0         0       400,580        First make signoff runs
+G12e  gapfit  ECO round 2        -0.052    -0.097    +0.050     0         0                      First make signoff runs
+T14   mmtp    clock tree         +0.042    0.000     +0.050                                      First make signoff runs
+T14   mmtp    global route       -1.119    -40.76    -0.848     0                                First make signoff runs
+T14   mmtp    detailed route     -0.366    -3.480    -0.014     0         0                      First make signoff runs
+T14   mmtp    ECO round 1        -0.115    -0.191    +0.032     0         0                      First make signoff runs
+T14   mmtp    ECO round 2, GDS   -0.049    -0.049    +0.047     0         0       389,152        First make signoff runs
+G13   gapfit  ECO round 2, GDS   -0.052    -0.097    +0.027     0         0       401,405        First make signoff runs
+T15   mmtp    ECO round 2, GDS   -0.120    -0.172    -0.025     0         0       389,282        First make signoff runs
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -111,7 +123,7 @@ derived port budgets, finished from its first ECO round after the second
 crashed. T12 reuses T10's placement and reads G8's final views. G10m is a trial on
 G10's tree at 4 threads, timed at ss only after routing. G11 reuses G10's
 placement. T13 reuses T10's placement and reads G10's final views, and its
-areas are those of the utilization script. F1 to F3 are floorplan trials of the top on the partition of
+areas are those of the utilization script. G12 and T14 are the first `make signoff` run from an empty build folder (commit 5eb7c1d), G13 and T15 the second (commit e26f279); G12e is the second ECO round tried on G12's database, and G13's and T15's rows are sign-off's figures, hold at the worst corner. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 

@@ -3,33 +3,33 @@ gapfit,bench_crossings,2164
 gapfit,bench_latency_cycles,35
 gapfit,bench_vector_interval_cycles,2
 gapfit,bench_vectors,2164
-gapfit,cell_area_um2,400580
+gapfit,cell_area_um2,401405
 gapfit,core_area_um2,828192
 gapfit,die_area_um2,847165
 gapfit,excepted_endpoints,32
 gapfit,exceptions,4
-gapfit,hold_slack_ns,-0.005546
+gapfit,hold_slack_ns,0.027436
 gapfit,period_ns,12.475
-gapfit,power_mw,34.9803
-gapfit,setup_slack_ns,-0.276225
+gapfit,power_mw,35.0584
+gapfit,setup_slack_ns,-0.051613
 gapfit,synth_cells,51902
 gapfit,timed_endpoints,15688
-gapfit,wire_length_um,1.76877e+06
+gapfit,wire_length_um,1.77162e+06
 mmtp,bench_crossings,2164
 mmtp,bench_latency_cycles,35
 mmtp,bench_vector_interval_cycles,2
 mmtp,bench_vectors,2164
-mmtp,cell_area_um2,389152
+mmtp,cell_area_um2,389282
 mmtp,core_area_um2,9.81727e+06
 mmtp,die_area_um2,9.88684e+06
-mmtp,excepted_endpoints,1512
+mmtp,excepted_endpoints,1506
 mmtp,exceptions,28
-mmtp,hold_slack_ns,0.046907
+mmtp,hold_slack_ns,-0.024956
 mmtp,max_delays_ns,52.475
 mmtp,period_ns,12.475
-mmtp,power_mw,268.526
-mmtp,setup_slack_ns,-0.049411
+mmtp,power_mw,268.867
+mmtp,setup_slack_ns,-0.119583
 mmtp,synth_cells,29979
-mmtp,timed_endpoints,19362
+mmtp,timed_endpoints,19359
 mmtp,vectors_per_crossing,1
-mmtp,wire_length_um,5.18664e+06
+mmtp,wire_length_um,5.187e+06

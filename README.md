@@ -7,20 +7,23 @@ with one rejection pass, and sends one combined 64-bit vector to the sector
 logic. It runs on sky130hd at 80.16 MHz (signoff corner ss, 1.60 V, 100 C) as
 a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
-![Top level after its second ECO round, run T13](runs/pictures/mmtp_final.png)
+![Top level after its second ECO round, run T14](runs/pictures/mmtp_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 7146c5f. The
-latest layouts are run G11 at the partition and run T13 at the top (on G10's
-partition views), both built by make from the committed scripts. Their
-sign-off runs were cut off before a verdict, so the last whole sign-off runs
-are T12 at the top and G10 at the partition. G11 repairs setup at its tree
-stage to a 0.5 ns margin and ends at -0.246 ns after its one ECO round (G10
--0.394 ns). T13's final stage reads -0.035 ns of setup on one hit input path
-in the flow's own report, and hold passes at ss, tt and ff. Clock slew misses
-150 ps on eight top leaves (222.8 ps at tt) and on 18 partition pins
-(170.8 ps). The top's cells take 47.6% of its free area against 44% (3 points
-allowed). Flat timing of T12 with G8, with the top's budgets counted from its
-own registers, misses setup only on G8's own -0.045 ns path.
+The design is **not signed off**. The RTL is frozen at commit 7146c5f.
+`make signoff` has run as one command from an empty build folder, at commit
+e26f279 (runs G13 and T15, 130 minutes). The partition's sign-off is OPEN:
+setup misses by 0.052 ns on 5 endpoints and clock slew reaches 165.2 ps on
+10 pins, and hold, DRC, LVS, antennas, IR drop and the rest pass. The top's
+sign-off failed the record check only, since fixed in runs/signoff.csv, and
+is otherwise open on setup (-0.120 ns on two lanes into a partition), hold
+(-0.025 ns at tt on one scan input), clock slew (228.4 ps), 173 slew pins and
+8 SRAM output pins over capacitance, with DRC, LVS (partitions and SRAMs as
+black boxes), antennas, crossings, power and IR drop passing. The top's cells
+take 47.6% of its free area against 44% (3 points allowed). Scan shift, the
+floorplan checks and the hand-off pass; flat timing misses setup by 0.277 ns
+at ss and the `cal_*` budget at two instances. The table below still gives
+the earlier runs' figures where the record "First make signoff runs" does not
+replace them.
 
 ## Targets and results
 
@@ -99,6 +102,7 @@ when one of the other tools is not there.
 | `make handoff` | the top's GDS check, then GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC of both levels in build/handoff, with checksums |
 | `make signoff` | every level to GDS, `signoff run` at both levels, the project's own checks and the hand-off views, side by side where they do not depend on each other |
 | `make scan-shift-gapfit`, `make scan-shift-mmtp` | shift simulation through every chain of a final netlist |
+| `make signoff-record` | runs/signoff.csv from the last sign-off report of each level (sign-off's record check compares each run with it) |
 | `make clock-groups` | insertion, skew and slew of the top's clock groups on its final layout at ss, tt and ff |
 | `make flat-timing` | flat timing of both levels at ss and ff in both modes, with the partition budgets at every instance |
 | `make congestion-pictures` | congestion maps of both levels' global routes |
@@ -128,9 +132,8 @@ at the derived budgets" give the causes found so far:
 * T13's sign-off and flat timing were cut off before a verdict, and the top
   has not been built on G11's views.
 
-`make signoff` has not yet been run as one command to its end. G11 and T13
-were made by make in checkouts of their own, reusing G10's and T10's
-placements.
+`make signoff` ran twice to its end this way (record "First make signoff
+runs"); its misses are those in signoff/pending.
 
 ## Documents
 
