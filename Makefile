@@ -13,7 +13,6 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-REPAIR_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLOW_COMMON := flow/settings.tcl
 
 all: gapfit-abstract mmtp-synth
@@ -144,14 +143,17 @@ build/$(1)/7_eco.stamp: build/$(1)/7_route.odb $(2) FORCE
 build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	database=build/$(1)/7_route.odb; \
 	for round in $$(ECO_ROUNDS_$(1)); do \
-	  for corner in $$(REPAIR_CORNERS); do \
+	  for corner in $$(CORNERS); do \
 	    LEVEL=$(1) CORNER=$$$$corner DATABASE=$$$$database SPEF=build/$(1)/7_eco_$$$${round}_$$$${corner}.spef \
 	      $$(OPENROAD) -log build/$(1)/7_extract_$$$${round}_$$$${corner}.log flow/extract.tcl > /dev/null; \
 	  done; \
-	  LEVEL=$(1) INPUT=$$$$database SPEF=build/$(1)/7_eco_$$$$round OUTPUT=build/$(1)/7_eco_$$$$round.odb \
-	    $$(OPENROAD) -log build/$(1)/7_eco_$$$$round.log flow/eco.tcl > /dev/null; \
-	  grep -E '^eco:' build/$(1)/7_eco_$$$$round.log; \
-	  database=build/$(1)/7_eco_$$$$round.odb; \
+	  if LEVEL=$(1) ROUND=$$$$round INPUT=$$$$database SPEF=build/$(1)/7_eco_$$$$round OUTPUT=build/$(1)/7_eco_$$$$round.odb \
+	    $$(OPENROAD) -log build/$(1)/7_eco_$$$$round.log flow/eco.tcl > /dev/null; then \
+	    grep -E '^eco:' build/$(1)/7_eco_$$$$round.log; \
+	    database=build/$(1)/7_eco_$$$$round.odb; \
+	  else \
+	    echo "eco: round $$$$round crashed, $$$$database stands"; \
+	  fi; \
 	done; \
 	cp $$$$database build/$(1)/7_eco.odb
 	for corner in $$(CORNERS); do \
@@ -181,13 +183,16 @@ endef
 
 PYTHON_EXE ?= python3
 
-# Both levels take two ECO rounds. At the top the second mends the hold
-# misses that the first round's clock leaf splits put on chain inputs (run
-# T10, -0.239 ns). At the partition it took setup from -0.276 to -0.052 ns on
-# G12's first round. A third partition round crashed OpenROAD in the resizer's
-# buffering (grt::GlobalRouter::getPinGridPositions), so there are two.
-ECO_ROUNDS_gapfit := 1 2
-ECO_ROUNDS_mmtp := 1 2
+# Both levels take three ECO rounds. At the top the second mends the hold
+# misses that the first round's clock changes put on chain inputs (run T10,
+# -0.239 ns). At the partition it took setup from -0.276 to -0.052 ns on
+# G12's first round. A third round with buffering crashed OpenROAD in the
+# resizer (grt::GlobalRouter::getPinGridPositions), so the third sizes cells
+# only; on G13's layout it took setup from -0.092 to -0.048 ns. Sizing has
+# crashed too, in the global router's callback on a cell swap, so a round
+# that crashes is logged and the database before it stands.
+ECO_ROUNDS_gapfit := 1 2 3
+ECO_ROUNDS_mmtp := 1 2 3
 $(eval $(call late_stages,gapfit,,))
 $(eval $(call late_stages,mmtp,$(GAPFIT_LIBS),build/gapfit/8_final.gds,flow/top_clock.tcl))
 

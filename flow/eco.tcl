@@ -2,6 +2,11 @@ source flow/settings.tcl
 source flow/corners.tcl
 set_thread_count 8
 
+# The ECO times the typical corner as well, since sign-off checks hold and
+# clock slew there. T15's one hold miss was at tt alone (-0.025 ns), where a
+# repair at ss and ff had not looked.
+set repair_corners $corners
+
 # One round: INPUT and its SPEF in, OUTPUT out.
 set output [file rootname $::env(OUTPUT)]
 read_db $::env(INPUT)
@@ -42,12 +47,26 @@ set hold_miss [expr {[sta::worst_slack -min] < 0}]
 set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
 # CLOCK SINK SLEW
-# The resizer leaves clock nets alone. The sign-off limit is 150 ps at the
-# typical corner, and a slow-corner edge is about 1.6 times the typical one, so
-# the slow corner is held to 220 ps here. In run G6 one leaf reached 285 ps at
-# ss (175 ps at tt) only after repair had resized and moved its sinks, so the
-# leaves are checked again after repair.
-set clock_slew_limit 0.220
+# The resizer leaves clock nets alone. Sign-off holds every register and SRAM
+# clock pin to 150 ps at the typical corner, so the pins are checked at that
+# corner, with 10 ps kept for the difference between the ECO's extraction and
+# sign-off's. Held at 220 ps at ss instead, G13 left 10 pins at 165.2 ps at tt.
+# Repair resizes and moves sinks, so the leaves are checked again after it.
+set clock_slew_limit 0.140
+set clock_slew_scene [sta::find_scene tt_025C_1v80]
+
+proc pin_slew {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list $scene] max 0 4]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
 
 # A partition's clock pin is left to the top's clock stage, which balances it.
 # In run T11 the split put a buffer ahead of every partition pin, which the
@@ -55,10 +74,10 @@ set clock_slew_limit 0.220
 proc slow_clock_leaves {limit} {
   set leaves {}
   foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getName] eq "gapfit"} {
       continue
     }
-    if {[get_property $pin slew_max] > $limit} {
+    if {[pin_slew $pin $::clock_slew_scene] > $limit} {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
       dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
     }
@@ -113,15 +132,185 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0}
   # Changed nets are timed from their placement estimate until they are routed.
   # A trial round on G8 predicted +0.053 ns and routed at -0.134 ns, so setup is
   # repaired with a margin of 0.2 ns.
+  # From the third round on, setup is mended by sizing alone. G12's third
+  # round crashed OpenROAD in the resizer's buffering
+  # (grt::GlobalRouter::getPinGridPositions, from makeBufferedNetGroute).
+  set setup_options {-skip_pin_swap}
+  set setup_margin 0.2
+  if {$::env(ROUND) >= 3} {
+    lappend setup_options -skip_buffering -skip_gate_cloning
+    set setup_margin 0.4
+  }
   if {$setup_miss} {
-    try_repair repair_timing -setup -setup_margin 0.2 -skip_pin_swap
+    try_repair repair_timing -setup -setup_margin $setup_margin {*}$setup_options
   }
 
-  # SLOW CLOCK LEAVES
-  # A leaf buffer below the largest size is sized up. A leaf that already has
-  # the largest one drives a long wire, so its loads more than 100 um from it
-  # are split into groups, each fed by a clkbuf_4 at its centroid.
+  # SLOW NETS INSIDE THE TREE
+  # A slow edge at a tree buffer or clock gate slows every register below it
+  # and makes the subtree late. In a trial on T15's layout the gate of
+  # u_lookup2.u_ram_a's port-0 capture registers drove its subtree's root
+  # 661 um away (0.946 ns at tt), and those registers were clocked 1.5 ns
+  # after the mean, which was most of the setup miss into u_gapfit2/cal_t[9].
+  # On G13's layout the root buffer of each gated subtree of the divider drove
+  # up to 16 branch buffers 200 to 300 um away (184 to 252 ps at tt).
+  # A driver below the largest size is sized up. Loads up to 400 um away are
+  # split by quadrant around the driver, and each quadrant past the first
+  # gets a copy of the driver at the centroid of its loads, on the driver's
+  # own input, so the tree keeps its depth. Loads farther than that are
+  # grouped within 100 um, and each group gets a clkbuf_16 halfway along.
+  # Antenna diodes move with the loads beside them. Inside the tree the limit
+  # is 180 ps, since sign-off counts register pins alone: held to 140 ps, 61
+  # nets of the partition took 135 buffers in one round.
+  proc tree_net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  proc new_clock_buffer {master input_net loads x y} {
+    set block [ord::get_db_block]
+    set index [incr ::clock_split_index]
+    while {[$block findNet clock_split_$index] ne "NULL" ||
+           [$block findInst clock_split_buffer_$index] ne "NULL"} {
+      set index [incr ::clock_split_index]
+    }
+    set buffer [odb::dbInst_create $block $master clock_split_buffer_$index]
+    set group_net [odb::dbNet_create $block clock_split_$index]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $group_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $group_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+
+  proc split_tree_net {net near} {
+    set driver [tree_net_driver $net]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load_master [[[$iterm getInst] getMaster] getName]
+      if {$load_master eq "gapfit"} {
+        return 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      lappend loads [list $iterm $x $y $distance]
+    }
+    if {$farthest <= $near} {
+      return 0
+    }
+    set added 0
+    if {$farthest <= 4 * $near && [string match *clkbuf_16 [$master getName]]} {
+      set quadrants {}
+      foreach load $loads {
+        lassign $load iterm x y
+        dict lappend quadrants [expr {$x >= $driver_x}][expr {$y >= $driver_y}] $load
+      }
+      set input_net [[$driver_inst findITerm A] getNet]
+      foreach group [lrange [dict values $quadrants] 1 end] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          incr sum_x [lindex $load 1]
+          incr sum_y [lindex $load 2]
+        }
+        new_clock_buffer $master $input_net [lmap load $group {lindex $load 0}] \
+          [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        incr added
+      }
+      return $added
+    }
+    set far {}
+    foreach load $loads {
+      if {[lindex $load 3] > $near} {
+        lappend far $load
+      }
+    }
+    set repeater [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] seed_iterm seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $near} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr {($driver_x + $sum_x / [llength $group]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $group]) / 2}]
+      new_clock_buffer $repeater $net [lmap load $group {lindex $load 0}] $x $y
+      incr added
+    }
+    return $added
+  }
+
   set near [expr {100 * [$block getDbUnitsPerMicron]}]
+  set tree_slew_limit 0.180
+  set tree_nets {}
+  set tree_cells [concat [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_*" *] \
+    [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]]
+  foreach pin [get_pins -quiet -of_objects $tree_cells -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] ni {A CLK}} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [tree_net_driver $net] eq ""} {
+      continue
+    }
+    if {[pin_slew $pin $clock_slew_scene] > $tree_slew_limit} {
+      dict set tree_nets [$net getName] $net
+    }
+  }
+  set tree_count 0
+  foreach net [dict values $tree_nets] {
+    set driver_inst [[tree_net_driver $net] getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__clkbuf_(1|2|4|8)$} $master -> size]} {
+      $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[expr {$size * 2}]]
+      continue
+    }
+    if {[regexp {^sky130_fd_sc_hd__sdlclkp_(1|2)$} $master -> size]} {
+      $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_[expr {$size * 2}]]
+      continue
+    }
+    if {[[$driver_inst getMaster] isBlock]} {
+      continue
+    }
+    incr tree_count [split_tree_net $net $near]
+  }
+  puts "eco: $tree_count clock buffers added on [dict size $tree_nets] slow nets inside the tree"
+
+  # SLOW CLOCK LEAVES
+  # A leaf buffer or clock gate below the largest size is sized up. A leaf
+  # that already has the largest one drives a long wire, so its loads more
+  # than 100 um from it are split into groups, each fed by a clkbuf_4 at its
+  # centroid. T15's slow leaves were clkbuf_16 cells with 6 to 16 loads, all
+  # within 100 um but on a long route, so a leaf with no load that far is
+  # split at 50 um.
   set split_count 0
   foreach name [slow_clock_leaves $clock_slew_limit] {
     set leaf [sta::sta_to_db_inst [get_cells $name]]
@@ -130,13 +319,21 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0}
       replace_cell [get_cells $name] sky130_fd_sc_hd__clkbuf_[expr {$size * 2}]
       continue
     }
+    if {[regexp {^sky130_fd_sc_hd__sdlclkp_(1|2)$} $master -> size]} {
+      replace_cell [get_cells $name] sky130_fd_sc_hd__sdlclkp_[expr {$size * 2}]
+      continue
+    }
     # The driver can be a clock gate, whose output is GCLK.
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} {
         set net [$iterm getNet]
       }
     }
-    incr split_count [split_far_loads $net $near sky130_fd_sc_hd__clkbuf_4]
+    set added [split_far_loads $net $near sky130_fd_sc_hd__clkbuf_4]
+    if {$added == 0} {
+      set added [split_far_loads $net [expr {$near / 2}] sky130_fd_sc_hd__clkbuf_4]
+    }
+    incr split_count $added
   }
   puts "eco: $split_count clock buffers added to split slow leaves"
   try_repair repair_timing -hold -hold_margin 0.05
