@@ -148,6 +148,170 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0}
     try_repair repair_timing -setup -setup_margin $setup_margin {*}$setup_options
   }
 
+  # SLOW NETS INSIDE THE TREE
+  # A slow edge at a tree buffer or clock gate slows every register below it
+  # and makes the subtree late. In a trial on T15's layout the gate of
+  # u_lookup2.u_ram_a's port-0 capture registers drove its subtree's root
+  # 661 um away (0.946 ns at tt), and those registers were clocked 1.5 ns
+  # after the mean, which was most of the setup miss into u_gapfit2/cal_t[9].
+  # On G13's layout the root buffer of each gated subtree of the divider drove
+  # up to 16 branch buffers 200 to 300 um away (184 to 252 ps at tt).
+  # A driver below the largest size is sized up. Loads up to 400 um away are
+  # split by quadrant around the driver, and each quadrant past the first
+  # gets a copy of the driver at the centroid of its loads, on the driver's
+  # own input, so the tree keeps its depth. Loads farther than that are
+  # grouped within 100 um, and each group gets a clkbuf_16 halfway along.
+  # Antenna diodes move with the loads beside them. Inside the tree the limit
+  # is 180 ps, since sign-off counts register pins alone: held to 140 ps, 61
+  # nets of the partition took 135 buffers in one round. The repair runs at
+  # the top only. On T15's route it closed setup and hold in three rounds
+  # (run T16), while on G13's the two rounds after it crashed OpenROAD in the
+  # global router's callback on a cell swap (run G15).
+  proc tree_net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  proc new_clock_buffer {master input_net loads x y} {
+    set block [ord::get_db_block]
+    set index [incr ::clock_split_index]
+    while {[$block findNet clock_split_$index] ne "NULL" ||
+           [$block findInst clock_split_buffer_$index] ne "NULL"} {
+      set index [incr ::clock_split_index]
+    }
+    set buffer [odb::dbInst_create $block $master clock_split_buffer_$index]
+    set group_net [odb::dbNet_create $block clock_split_$index]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $group_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $group_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+
+  proc split_tree_net {net near} {
+    set driver [tree_net_driver $net]
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load_master [[[$iterm getInst] getMaster] getName]
+      if {$load_master eq "gapfit"} {
+        return 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      lappend loads [list $iterm $x $y $distance]
+    }
+    if {$farthest <= $near} {
+      return 0
+    }
+    set added 0
+    if {$farthest <= 4 * $near && [string match *clkbuf_16 [$master getName]]} {
+      set quadrants {}
+      foreach load $loads {
+        lassign $load iterm x y
+        dict lappend quadrants [expr {$x >= $driver_x}][expr {$y >= $driver_y}] $load
+      }
+      set input_net [[$driver_inst findITerm A] getNet]
+      foreach group [lrange [dict values $quadrants] 1 end] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          incr sum_x [lindex $load 1]
+          incr sum_y [lindex $load 2]
+        }
+        new_clock_buffer $master $input_net [lmap load $group {lindex $load 0}] \
+          [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        incr added
+      }
+      return $added
+    }
+    set far {}
+    foreach load $loads {
+      if {[lindex $load 3] > $near} {
+        lappend far $load
+      }
+    }
+    set repeater [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] seed_iterm seed_x seed_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $near} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr {($driver_x + $sum_x / [llength $group]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $group]) / 2}]
+      new_clock_buffer $repeater $net [lmap load $group {lindex $load 0}] $x $y
+      incr added
+    }
+    return $added
+  }
+
+  set near [expr {100 * [$block getDbUnitsPerMicron]}]
+  if {$level eq "mmtp"} {
+    set tree_slew_limit 0.180
+    set tree_nets {}
+    set tree_cells [concat [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_*" *] \
+      [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]]
+    foreach pin [get_pins -quiet -of_objects $tree_cells -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] ni {A CLK}} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [tree_net_driver $net] eq ""} {
+        continue
+      }
+      if {[pin_slew $pin $clock_slew_scene] > $tree_slew_limit} {
+        dict set tree_nets [$net getName] $net
+      }
+    }
+    set tree_count 0
+    foreach net [dict values $tree_nets] {
+      set driver_inst [[tree_net_driver $net] getInst]
+      set master [[$driver_inst getMaster] getName]
+      if {[regexp {^sky130_fd_sc_hd__clkbuf_(1|2|4|8)$} $master -> size]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[expr {$size * 2}]]
+        continue
+      }
+      if {[regexp {^sky130_fd_sc_hd__sdlclkp_(1|2)$} $master -> size]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_[expr {$size * 2}]]
+        continue
+      }
+      if {[[$driver_inst getMaster] isBlock]} {
+        continue
+      }
+      incr tree_count [split_tree_net $net $near]
+    }
+    puts "eco: $tree_count clock buffers added on [dict size $tree_nets] slow nets inside the tree"
+  }
+
   # SLOW CLOCK LEAVES
   # A leaf buffer or clock gate below the largest size is sized up. A leaf
   # that already has the largest one drives a long wire, so its loads more
@@ -155,7 +319,6 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0}
   # centroid. T15's slow leaves were clkbuf_16 cells with 6 to 16 loads, all
   # within 100 um but on a long route, so a leaf with no load that far is
   # split at 50 um.
-  set near [expr {100 * [$block getDbUnitsPerMicron]}]
   set split_count 0
   foreach name [slow_clock_leaves $clock_slew_limit] {
     set leaf [sta::sta_to_db_inst [get_cells $name]]
