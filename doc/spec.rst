@@ -421,6 +421,17 @@ the ECO's leaf repair after routing. These figures come from
 scripts/clock_groups.tcl, which reports the same groups on any database of
 the top, and the integration notes give them for the final layout.
 
+The ECO reads ss, tt and ff, since sign-off checks clock slew and hold at tt
+as well. It holds every register clock pin to 140 ps at tt, 10 ps inside
+the limit for the difference between its extraction and sign-off's. At the
+top it also holds every pin inside the tree to 180 ps at tt. A slow edge
+there delays its whole subtree: in run T15 the gate of
+``u_lookup2.u_ram_a``'s port-0 capture registers drove its subtree's root
+661 um away, and those registers were clocked 1.5 ns after the mean, which
+was the top's setup miss. A weak driver is sized up, loads within 400 um
+are shared among copies of the driver by quadrant, so that the depth stays
+the same, and farther loads get a clkbuf_16 halfway along (run T16).
+
 Port budgets
 ------------
 

@@ -102,6 +102,14 @@ T14   mmtp    ECO round 1        -0.115    -0.191    +0.032     0         0     
 T14   mmtp    ECO round 2, GDS   -0.049    -0.049    +0.047     0         0       389,152        First make signoff runs
 G13   gapfit  ECO round 2, GDS   -0.052    -0.097    +0.027     0         0       401,405        First make signoff runs
 T15   mmtp    ECO round 2, GDS   -0.120    -0.172    -0.025     0         0       389,282        First make signoff runs
+G14   gapfit  ECO round 2        -0.092    -0.692    +0.024     0         0                      ECO at the typical corner
+G14   gapfit  ECO round 3        -0.048    -0.138    +0.024     0         0                      ECO at the typical corner
+G14   gapfit  ECO round 4        crashed                                                         ECO at the typical corner
+G15   gapfit  ECO round 1        -0.627    -19.60    -0.282     0         0                      ECO at the typical corner
+G15   gapfit  ECO rounds 2, 3    crashed                                                         ECO at the typical corner
+T16   mmtp    ECO round 1        -0.402    -3.548    -0.096     0         0                      ECO at the typical corner
+T16   mmtp    ECO round 2        -0.140    -0.140    -0.246     0         0                      ECO at the typical corner
+T16   mmtp    ECO round 3        +0.003    0.000     +0.052     0         0                      ECO at the typical corner
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
