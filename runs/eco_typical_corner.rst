@@ -96,6 +96,20 @@ at the top only (commit 58b6d83). The partition keeps G14's changes, with
 the sizing round at 0.4 ns, and at both levels a round that crashes leaves
 the database before it.
 
+T16's sign-off (on G13's views, with the flow of commit 6a8cfaf) met setup
+at +0.003 ns and hold at +0.052 ns, and clock slew at 137.0 ps, against
+T15's -0.120 ns, -0.025 ns and 228.4 ps. It failed only on the pending rows
+of those two classes, which it found stale, and on the record check (cell
+area 400,713 um2 against T15's 389,282 um2). Still open were 172 pins over
+the 1 ns slew limit at ss (worst 1.349 ns at ``place27009/A``), 9 SRAM read
+data pins over their capacitance (31.41 fF at ``u_lookup2.u_ram_a``'s
+``dout0[0]``) and the partition's own verdict.
+
+::
+
+  SIGNOFF FAIL mmtp (not signed off): 25 passed; failed: slack, clocks, record;
+  open: electrical, levels
+
 Not done: G14 and G15 did not go through sign-off, and their clock slews are
 from the ECO stage's extraction. A repair at the partition limited to the
 nets just above its slow leaves, or a clock gate placed beside its

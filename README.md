@@ -94,7 +94,7 @@ when one of the other tools is not there.
 | `make gapfit-scan`, `make mmtp-scan` | scan chains stitched by placement, with the stitched netlist |
 | `make gapfit-cts`, `make mmtp-cts` | clock tree, then setup and hold repair at ss and ff. At the top: a buffer beside each clock port, the SRAM clock pins on register leaves, the partition pins on a tree of their own from the port, the register tree and early clock gates delayed to the partitions' registers, and long wires buffered at 1,000 um (500 um in run T11) |
 | `make gapfit-route`, `make mmtp-route` | global route (at the top followed by slew, capacitance and setup repair), hold repair, antenna repair, detailed route |
-| `make gapfit-eco`, `make mmtp-eco` | rounds of extraction with the kit's corner rules, slew, capacitance, setup, clock leaf and hold repair, rerouting and antenna repair on the routed database (one round for the partition, two for the top), then the timing report of each corner |
+| `make gapfit-eco`, `make mmtp-eco` | three rounds of extraction at ss, tt and ff with the kit's corner rules, slew, capacitance, setup, clock and hold repair, rerouting and antenna repair on the routed database (the third round sizes cells only, and at the top the clock repair reaches inside the tree), then the timing report of each corner |
 | `make gapfit-final`, `make mmtp-final` | fill, final database, DEF, netlist and GDS |
 | `make gapfit-abstract` | partition LEF (with antenna gate areas) and Liberty at ss, tt and ff, each corner in its own session |
 | `make check-top-gds` | the partitions and SRAMs of the top's GDS against the final DEF, and their layouts in full |
