@@ -52,27 +52,29 @@ block's clock pin as a sink with this insertion, so that the collector's and
 the sector logic's registers are clocked with the block's registers, and it
 must hold the skew between them within what the port budgets leave.
 
-Figures of run T12's final layout with the ECO stage's extraction, from
-``make clock-groups`` (mean arrival after the ``clk_core`` pin, in ns):
+Figures of the release run's final layout (T17) with the ECO stage's
+extraction, from ``make clock-groups`` (mean arrival after the ``clk_core``
+pin in ns, with the spread in parentheses, and the worst edge):
 
-========================  ===============  ===============  ===============
-group                     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
-========================  ===============  ===============  ===============
-top registers             6.341 (0.797)    3.618 (0.442)    2.385 (0.290)
-gated registers           6.429 (1.320)    3.610 (0.742)    2.346 (0.456)
-SRAM clock pins           6.463 (1.165)    3.690 (0.651)    2.431 (0.422)
-partition registers       6.361 (0.065)    3.626 (0.050)    2.413 (0.038)
-========================  ===============  ===============  ===============
+========================  ===============  ===============  ===============  ==========
+group                     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     edge, tt
+========================  ===============  ===============  ===============  ==========
+top registers             7.097 (1.235)    4.050 (0.728)    2.703 (0.475)    135.1 ps
+gated registers           7.769 (2.406)    4.377 (1.375)    2.901 (0.902)    130.0 ps
+SRAM clock pins           7.332 (1.024)    4.180 (0.601)    2.788 (0.390)    132.0 ps
+partition registers       7.202 (0.136)    4.061 (0.085)    2.695 (0.054)    166.3 ps
+========================  ===============  ===============  ===============  ==========
 
 The partition row is its pin arrival plus the view's internal insertion, and
-its spread is that of the four pins. The groups' means agree within 0.12 ns
-at every corner. The ECO rounds split 26 slow clock leaves with 61 clkbuf_4
-cells, which widened the spread of the gated registers and the SRAM clock
-pins, and the partition pins see a 1.0 ns edge at ss. Both are misses, listed
-below.
+its spread is that of the four pins. The partition's edge is that of its four
+clock pins, which sign-off does not count as register pins. The ECO's
+repair of slow nets inside the tree brought every register group under
+150 ps at tt (T15: up to 228.4 ps), at the cost of a wider spread: the gated
+capture registers reach from 7.071 to 9.477 ns at ss. The chip sees the
+block's registers about 7.1 ns after its ``clk_core`` pin at ss.
 
 The timing views carry the insertion in every arc. ``apb_clk`` reaches its
-94 registers about 0.95 ns after its pin at ss_100C_1v60.
+94 registers about 0.97 ns after its pin at ss_100C_1v60.
 
 Resets
 ------
@@ -101,7 +103,7 @@ are budgeted at 40% of the shift period. In functional use scan_en must be 0,
 and the scan ports carry nothing: the functional constraints leave their
 setup untimed and keep their hold. ``make scan-shift-mmtp`` shifts a pattern
 through every chain of the final netlist in simulation (no timing), and it
-passes on run T12's netlist.
+passes on the release run's netlist (T17).
 
 Power
 -----
@@ -115,11 +117,11 @@ drop limit of 3% per rail is shared as 1.5% inside the partition and 1.5% at
 the top, so the chip's own drop down to the block's met5 comes on top of the
 block's figure. Each SRAM counts as 5 mW in the block's power figure.
 
-Run T12's sign-off reads 265.8 mW for the block at its sustained workload,
-with each partition at the 34.5 mW of its own run (G8) and each SRAM at
-5 mW, and a static drop of 0.047% at the top (ideal supplies on the met5
-pins). The partition's own drop is 0.009% on each rail. Both figures rest on
-the SRAM's estimate.
+The release run's sign-off reads 273.1 mW for the block at its sustained
+workload, with each partition at the 35.2 mW of its own run (G16) and each
+SRAM at 5 mW, and a static drop of 0.047% at the top (ideal supplies on the
+met5 pins). The partition's own drop is 0.009% on each rail. Both figures
+rest on the SRAM's estimate.
 
 Views
 -----
@@ -185,21 +187,23 @@ Known misses
 The block is not signed off. Each miss stands in the project's pending list
 with its figure and the run that measured it:
 
-* The partition misses setup by 0.246 ns on 44 endpoints of its residual
-  stage, hold by 0.007 ns on 2 divider endpoints at ff_n40C_1v95, and clock
-  slew on 18 pins (170.8 ps), after one ECO round (run G11). Its second ECO
-  round crashes OpenROAD. G10, whose views the top of run T13 reads, misses
-  setup by 0.394 ns and meets every port budget in its own sign-off.
-* The top's final stage misses setup by 0.035 ns on one hit input path in
-  the flow's own report, and its sign-off run was cut off before a verdict
-  (run T13). In T12's sign-off, 264 pins were over the 1 ns slew limit at
-  ss_100C_1v60, most of them antenna diodes, and three SRAM output pins over
-  their capacitance limit.
-* Eight register leaves of the top drive their clock pins with up to
-  222.8 ps of slew at tt_025C_1v80, against 150 ps (run T13).
-* The top's cells take 47.6% of its free area against the 44% target with
-  3 points of tolerance (run T13).
-* Flat timing of T12 with G8 misses setup only on G8's own 0.045 ns path at
-  ss_100C_1v60. At ff_n40C_1v95 the ``cal_*`` lanes arrive up to 0.14 ns
-  before the partition's 0.2 ns floor, which G8's views did not ask of the
-  top. Flat timing of T13 was not run.
+* The partition misses clock slew on 4 of its 3,833 register clock pins
+  (162.7 ps against 150 ps at tt_025C_1v80), below the gated ``result_clk``
+  subtree of its divider (run G16). It meets setup (+0.076 ns), hold
+  (+0.029 ns) and every other check of its own sign-off.
+* The top misses hold by 0.049 ns at ff_n40C_1v95 (0.048 ns at
+  tt_025C_1v80) on one scan input, ``u_lookup0.u_ram_b.capture1[3]``, and
+  port skew by 0.069 ns at ss on 14 of its 398 port registers (the worst
+  ``u_combiner.vec_data[37]``, clocked 0.569 ns before the mean). Setup and
+  clock slew pass (run T17).
+* 235 pins of the top are over the 1 ns slew limit at ss_100C_1v60 (the
+  worst an SRAM address pin at 1.273 ns), and 9 SRAM read data pins over
+  their 27.56 fF capacitance limit, up to 30.83 fF (run T17).
+* The top's cells take 49.0% of its free area against the 44% target with
+  3 points of tolerance (run T17).
+* Flat timing of T17 with G16 meets setup at ss_100C_1v60 (+0.013 ns) and
+  misses hold at ff_n40C_1v95 on the same scan input (-0.049 ns). The
+  ``cal_*`` lanes arrive up to 10.992 ns (``u_gapfit2``) and 10.345 ns
+  (``u_gapfit3``) after the mean against the 10.229 ns budget at ss, because
+  the top times these lanes against the partition view's own setup and not
+  against the budget, and down to 0.138 ns against the 0.2 ns floor at ff.

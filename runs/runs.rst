@@ -110,6 +110,16 @@ G15   gapfit  ECO rounds 2, 3    crashed                                        
 T16   mmtp    ECO round 1        -0.402    -3.548    -0.096     0         0                      ECO at the typical corner
 T16   mmtp    ECO round 2        -0.140    -0.140    -0.246     0         0                      ECO at the typical corner
 T16   mmtp    ECO round 3        +0.003    0.000     +0.052     0         0                      ECO at the typical corner
+G16   gapfit  detailed route     -0.746    -10.12    +0.016     0         0                      Release run 1.0
+G16   gapfit  ECO round 1        -0.264    -2.579    -0.006     0         0                      Release run 1.0
+G16   gapfit  ECO round 2        -0.092    -0.692    +0.024     0         0                      Release run 1.0
+G16   gapfit  ECO round 3, GDS   +0.076    0.000     +0.029     0         0       403,039        Release run 1.0
+T17   mmtp    clock tree         +0.042    0.000     +0.050                                      Release run 1.0
+T17   mmtp    global route       -1.119    -40.76    -0.848     0                                Release run 1.0
+T17   mmtp    detailed route     -0.624    -1.919    -0.325     0         0                      Release run 1.0
+T17   mmtp    ECO round 1        -0.252    -1.627    -0.088     0         0                      Release run 1.0
+T17   mmtp    ECO round 2        -0.082    -0.124    -0.327     0         0                      Release run 1.0
+T17   mmtp    ECO round 3, GDS   +0.014    0.000     -0.049     0         0       400,150        Release run 1.0
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -143,5 +153,5 @@ Pictures
 * runs/pictures/gapfit_congestion.png (run G8) and mmtp_congestion.png (run
   T10), the global routes' congestion maps
 * runs/pictures/mmtp_route.png (run T7), the top after detailed routing
-* runs/pictures/gapfit_final.png (run G8) and mmtp_final.png (run T12), the
-  final layouts
+* runs/pictures/gapfit_final.png (run G16) and mmtp_final.png (run T17), the
+  final layouts of the release run

@@ -3,33 +3,33 @@ gapfit,bench_crossings,2164
 gapfit,bench_latency_cycles,35
 gapfit,bench_vector_interval_cycles,2
 gapfit,bench_vectors,2164
-gapfit,cell_area_um2,401405
+gapfit,cell_area_um2,403039
 gapfit,core_area_um2,828192
 gapfit,die_area_um2,847165
 gapfit,excepted_endpoints,32
 gapfit,exceptions,4
-gapfit,hold_slack_ns,0.027436
+gapfit,hold_slack_ns,0.029156
 gapfit,period_ns,12.475
-gapfit,power_mw,35.0584
-gapfit,setup_slack_ns,-0.051613
+gapfit,power_mw,35.198
+gapfit,setup_slack_ns,0.076122
 gapfit,synth_cells,51902
 gapfit,timed_endpoints,15688
-gapfit,wire_length_um,1.77162e+06
+gapfit,wire_length_um,1.77362e+06
 mmtp,bench_crossings,2164
 mmtp,bench_latency_cycles,35
 mmtp,bench_vector_interval_cycles,2
 mmtp,bench_vectors,2164
-mmtp,cell_area_um2,389282
+mmtp,cell_area_um2,400150
 mmtp,core_area_um2,9.81727e+06
 mmtp,die_area_um2,9.88684e+06
-mmtp,excepted_endpoints,1506
+mmtp,excepted_endpoints,1512
 mmtp,exceptions,28
-mmtp,hold_slack_ns,-0.024956
+mmtp,hold_slack_ns,-0.049464
 mmtp,max_delays_ns,52.475
 mmtp,period_ns,12.475
-mmtp,power_mw,268.867
-mmtp,setup_slack_ns,-0.119583
+mmtp,power_mw,273.09
+mmtp,setup_slack_ns,0.01355
 mmtp,synth_cells,29979
-mmtp,timed_endpoints,19359
+mmtp,timed_endpoints,19362
 mmtp,vectors_per_crossing,1
-mmtp,wire_length_um,5.187e+06
+mmtp,wire_length_um,5.21224e+06

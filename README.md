@@ -7,46 +7,53 @@ with one rejection pass, and sends one combined 64-bit vector to the sector
 logic. It runs on sky130hd at 80.16 MHz (signoff corner ss, 1.60 V, 100 C) as
 a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
-![Top level after its second ECO round, run T14](runs/pictures/mmtp_final.png)
+![Top level of the release run, T17](runs/pictures/mmtp_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 7146c5f.
-`make signoff` has run as one command from an empty build folder, at commit
-e26f279 (runs G13 and T15, 130 minutes). The partition's sign-off is OPEN:
-setup misses by 0.052 ns on 5 endpoints and clock slew reaches 165.2 ps on
-10 pins, and hold, DRC, LVS, antennas, IR drop and the rest pass. The top's
-sign-off failed the record check only, since fixed in runs/signoff.csv, and
-is otherwise open on setup (-0.120 ns on two lanes into a partition), hold
-(-0.025 ns at tt on one scan input), clock slew (228.4 ps), 173 slew pins and
-8 SRAM output pins over capacitance, with DRC, LVS (partitions and SRAMs as
-black boxes), antennas, crossings, power and IR drop passing. The top's cells
-take 47.6% of its free area against 44% (3 points allowed). Scan shift, the
-floorplan checks and the hand-off pass; flat timing misses setup by 0.277 ns
-at ss and the `cal_*` budget at two instances. The table below still gives
-the earlier runs' figures where the record "First make signoff runs" does not
-replace them.
+This is release 1.0. The design is **not signed off**. The RTL is frozen at
+commit 7146c5f, and the figures below come from one `make signoff` run from
+an empty build folder at commit 58b6d83 (runs G16 and T17, 167 minutes,
+record "Release run 1.0"). The partition's sign-off fails on clock slew
+alone (4 pins at 162.7 ps against 150 ps) and on its setup pending row,
+which the run found stale: setup, hold, DRC, LVS, antennas, IR drop and the
+rest pass. The top's sign-off meets setup and clock slew, and is open on one
+hold endpoint (-0.049 ns at ff), port skew, slew and SRAM output
+capacitance, and the partition's verdict, with DRC, LVS (partitions and
+SRAMs as black boxes), antennas, crossings, power and IR drop passing. Its
+verdict was FAIL on the record check alone (cell area and excepted endpoints
+against T15), and runs/signoff.csv now holds this run. The top's cells take
+49.0% of its free area against 44% (3 points allowed). Scan shift, the four-
+state reset run, the floorplan and chain checks, the clock groups and the
+hand-off pass; flat timing meets setup at ss (+0.013 ns) and misses hold at
+ff by 0.049 ns on the same scan input, and the `cal_*` budget at two
+instances.
 
 ## Targets and results
 
+Figures of the release run (G16 and T17, commit 58b6d83) unless the run
+column says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | mmtp +0.023 ns in sign-off (T12), -0.035 ns on one endpoint in the flow's final report (T13); gapfit -0.394 ns in G10's sign-off on 129 of 7,659 endpoints, -0.246 ns in G11's (TNS -3.485 ns) | T12, T13, G10, G11 |
-| hold, ff_n40C_1v95 | 50 ps uncertainty, no miss | mmtp +0.049 ns at ff, +0.119 ns at tt, +0.248 ns at ss in the flow's final report; gapfit -0.007 ns on 2 endpoints | T13, G11 |
-| flat timing, both levels | the targets at every instance | func ss setup -0.045 ns (TNS -0.893 ns) on the partition's own path, hold +0.085 ns; func ff passes setup and hold (+0.043 ns); shift passes at ss; the partition budgets pass at ss and miss the 0.2 ns floor on `cal_*` at ff (earliest 0.060 ns) | T12 with G8 |
-| partition port budgets | derived in the specification | G10 meets every one in its own sign-off (`cal_*` +0.596 ns, `rst_core_n` +0.315 ns, `fit_*` +2.674 ns, hold at the floor +0.077 ns) | G10 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.076 ns in sign-off; mmtp +0.014 ns in the flow's final report, and setup passes in sign-off | G16, T17 |
+| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.029 ns (ss); mmtp -0.049 ns at ff and -0.048 ns at tt on one scan input, passes at ss | G16, T17 |
+| flat timing, both levels | the targets at every instance | func ss setup +0.013 ns, hold +0.086 ns; func ff setup +4.216 ns, hold -0.049 ns (one scan input); shift passes at ss and misses the same hold at ff | G16 with T17 |
+| partition port budgets | derived in the specification | `cal_*` arrives at 10.992 ns (u_gapfit2) and 10.345 ns (u_gapfit3) against 10.229 ns at ss, and at 0.138 to 0.166 ns against the 0.2 ns floor at ff (u_gapfit0, 2, 3); `cfg_*`, `rst_core_n`, `fit_*` and the scan lanes pass at every instance | G16 with T17 |
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
-| partition utilization | 50% | 49.9% at the final placement | G10 |
-| top utilization | 44% | 45.1% after the tree, 47.1% after routing, 47.6% at the final placement (T12: 47.4%) | T13 |
-| channels between partitions | at most 35 um | 10.12 um | T12 |
-| die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T12, G10 |
-| scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G8, T12 |
-| cells, gapfit | ceiling 104,000 | 51,902 synthesized, passes sign-off's size check | G10 |
-| cells, top | ceiling 64,000 | 29,979 synthesized, passes sign-off's size check | T12 |
-| coverage | 90% of lines and branches | 99.2% lines, 97.8% branches | bench |
-| mutants | 85% of all, 70% in control | 28 of 30, 15 of 20 in control | bench |
-| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.009% on each rail (G8); top 0.047% (estimate: 5 mW per SRAM) | G8, T12 |
-| DRC, LVS | clean | gapfit clean; top clean, with the partitions and SRAMs as black boxes | G10, T12 |
-| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean | top: port skew 0.439 ns (T12), clock slew 222.8 ps on eight leaves (T13, from `make clock-groups`); gapfit: 170.8 ps on 18 of 3,833 pins after one ECO round | T12, T13, G11 |
+| partition utilization | 50% | 50.3% at the final placement | G16 |
+| top utilization | 44% | 49.0% (406,347 um2 of cells over 830,125 um2), against 44% with 3 points of tolerance at the final placement | T17 |
+| channels between partitions | at most 35 um | 10.12 um | T17 |
+| die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T17, G16 |
+| scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G16, T17 |
+| cells, gapfit | ceiling 104,000 | 51,902 synthesized, passes sign-off's size check | G16 |
+| cells, top | ceiling 64,000 | 29,979 synthesized, passes sign-off's size check | T17 |
+| coverage | 90% of lines and branches | top 99.2% lines, 97.8% branches; partition 100% and 100% | T17, G16 |
+| mutants | 85% of all, 70% in control | top 93.3% and 75.0% in control; partition 90.0% and 80.0% | T17, G16 |
+| power | estimate | mmtp 273.1 mW at the sustained workload, gapfit 35.2 mW (estimate: 5 mW per SRAM) | T17, G16 |
+| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.009%; top 0.047% (estimate: 5 mW per SRAM) | G16, T17 |
+| DRC, LVS, antennas | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G16, T17 |
+| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean | gapfit 162.7 ps on 4 of 3,833 pins, port skew 0.413 ns; mmtp clock slew passes (135.1 ps on the top registers at tt); port skew 0.569 ns on 14 of 398 port registers at ss, 1.369 ns against 1.2 ns in shift | G16, T17 |
+| slew, capacitance | 1 ns; each pin's own limit | gapfit passes; mmtp 235 pins over 1 ns at ss (worst 1.273 ns at an SRAM address pin), 9 SRAM read data pins over their 27.56 fF (up to 30.83 fF) | G16, T17 |
 
 Figures rest on the SRAM's typical-only view wherever a path touches an SRAM,
 so those are estimates. The run records are in the runs folder, with the
@@ -72,10 +79,9 @@ placement, scan stitching and shift simulation run in `make signoff`.
 The steps run side by side (scripts/ci.sh), each with its log in
 build/ci/logs. The run ends with a table of the steps and their times and a
 line `ci: N passed, N failed`. From an empty build folder with an empty
-HOME it took 12 minutes 50 seconds for commit 05309b2, 18 minutes
-15 seconds for commit f881d09 beside light jobs, and 26 minutes 30 seconds
-for commit 770d430 beside two 8-thread flow runs. The partition's placement
-(8 to 13 minutes) is the longest step.
+HOME it took 8 minutes 56 seconds for commit 3cf6904 (12 minutes 50 seconds
+for commit 05309b2 on an earlier machine). The partition's placement is the
+longest step.
 
 ## Tools
 
@@ -114,26 +120,27 @@ link to a cache folder, and a fresh checkout starts empty.
 ## Open items
 
 Every known miss stands in signoff/pending, with its figure and run. The run
-records "Partition tree stage with a setup margin" and "Top on the partition
-at the derived budgets" give the causes found so far:
+records "ECO at the typical corner" and "Release run 1.0" give the causes:
 
-* The partition's second ECO round crashes OpenROAD in the resizer's first
-  cell swap, in the global router's callback on the database
-  (`grt::GlobalRouter::addDirtyNet`), as in G9 and G10, also with the
-  global-route guides cleared and without the SPEF. The flow takes one
-  round, so setup must nearly close before routing. G11 repairs the tree
-  stage to a 0.5 ns margin and leaves -0.246 ns on the residual stage's
-  worst-hit search.
-* The clock stage now splits long leaves of the top with clkbuf_8 cells
-  (130 in T13), which took the partition pins from 649.4 to 167.0 ps at tt,
-  but eight register leaves still carry 6 to 16 loads along a long route at
-  up to 222.8 ps.
-* The top holds 7,648 antenna diodes and 47.6% of its free area.
-* T13's sign-off and flat timing were cut off before a verdict, and the top
-  has not been built on G11's views.
-
-`make signoff` ran twice to its end this way (record "First make signoff
-runs"); its misses are those in signoff/pending.
+* The partition fails sign-off on clock slew alone: 4 pins at 162.7 ps at
+  tt, on a leaf of the divider's gated `result_clk` subtree whose input edge
+  is already slow, because the subtree's root buffer drives four branch
+  buffers 192 to 250 um away. The ECO's repair of nets inside the tree mends
+  this at the top, but at the partition the rounds after it crashed OpenROAD
+  in the global router's callback on a cell swap (run G15), so the partition
+  runs without it.
+* The top's ECO repairs slow nets inside the clock tree, which met setup
+  and clock slew (run T16 and the release run), but it widened the spread of
+  the gated capture registers, so port skew misses by 0.069 ns, and its last
+  round moved clock nets ahead of its hold repair, which left one scan input
+  at -0.049 ns at ff.
+* The top still has 235 pins over the 1 ns slew limit and 9 SRAM read data
+  pins over their capacitance limit, and its cells take 49.0% of the free
+  area: the ECO's repairs, its clock buffers and the antenna diodes sit on
+  top of the 45.1% after the tree.
+* OpenROAD crashes in the resizer now and then (the global router's
+  callback on a cell swap, or its buffering). A round that crashes is
+  logged and the database before it stands.
 
 ## Documents
 
