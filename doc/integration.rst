@@ -52,26 +52,27 @@ block's clock pin as a sink with this insertion, so that the collector's and
 the sector logic's registers are clocked with the block's registers, and it
 must hold the skew between them within what the port budgets leave.
 
-Figures of release run 1.1's final layout (T21) with the ECO stage's
+Figures of release run 1.2's final layout (T23) with the ECO stage's
 extraction, from ``make clock-groups`` (mean arrival after the ``clk_core``
 pin in ns, with the spread in parentheses, and the worst edge):
 
 ========================  ===============  ===============  ===============  ==========
 group                     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     edge, tt
 ========================  ===============  ===============  ===============  ==========
-top registers             7.098 (1.269)    4.045 (0.733)    2.701 (0.480)    140.5 ps
-gated registers           7.703 (2.373)    4.331 (1.354)    2.872 (0.882)    128.9 ps
-SRAM clock pins           7.336 (1.036)    4.175 (0.594)    2.787 (0.389)    127.4 ps
-partition registers       7.252 (0.188)    4.100 (0.120)    2.709 (0.078)    166.1 ps
+top registers             7.581 (1.261)    4.319 (0.731)    2.880 (0.474)    147.3 ps
+gated registers           8.331 (2.248)    4.674 (1.271)    3.116 (0.827)    130.9 ps
+SRAM clock pins           7.812 (1.135)    4.447 (0.654)    2.963 (0.425)    131.4 ps
+partition registers       7.820 (0.128)    4.423 (0.081)    2.933 (0.052)    173.9 ps
 ========================  ===============  ===============  ===============  ==========
 
 The partition row is its pin arrival plus the view's internal insertion, and
 its spread is that of the four pins. The partition's edge is that of its four
-clock pins, which sign-off does not count as register pins. The ECO's
-repair of slow nets inside the tree brought every register group under
-150 ps at tt, at the cost of a wider spread: the gated capture registers
-reach from 7.014 to 9.387 ns at ss. The chip sees the block's registers
-about 7.1 ns after its ``clk_core`` pin at ss.
+clock pins, which sign-off does not count as register pins. Every register
+group is under 150 ps at tt, and sign-off reads 147.29 ps at the worst
+register pin. The gated capture registers reach from 7.832 to 10.080 ns at
+ss, because the ECO's repair of slow nets inside the tree deepens their
+subtrees. The chip sees the block's registers about 7.6 ns after its
+``clk_core`` pin at ss.
 
 The timing views carry the insertion in every arc. ``apb_clk`` reaches its
 94 registers about 0.97 ns after its pin at ss_100C_1v60.
@@ -103,7 +104,7 @@ are budgeted at 40% of the shift period. In functional use scan_en must be 0,
 and the scan ports carry nothing: the functional constraints leave their
 setup untimed and keep their hold. ``make scan-shift-mmtp`` shifts a pattern
 through every chain of the final netlist in simulation (no timing), and it
-passes on the release run's netlist (T21).
+passes on the release run's netlist (T23).
 
 Power
 -----
@@ -117,13 +118,11 @@ drop limit of 3% per rail is shared as 1.5% inside the partition and 1.5% at
 the top, so the chip's own drop down to the block's met5 comes on top of the
 block's figure. Each SRAM counts as 5 mW in the block's power figure.
 
-Release run 1.1's sign-off reads 274.1 mW for the block at its sustained
-workload, with each partition at the 35.2 mW of its own run (G19) and each
-SRAM at 5 mW, and a static drop of 0.047% at the top (ideal supplies on the
-met5 pins). The partition's own drop is 0.009% on each rail. Both figures
-rest on the SRAM's estimate. The partition of release run 1.2 (G22) reads
-36.5 mW and 0.0085% in its own sign-off, so the block's figure will rise by
-about 5 mW (four partitions at 1.3 mW more each) once a top is built with it.
+Release run 1.2's sign-off reads 280.0 mW for the block at its sustained
+workload, with each partition at the 36.5 mW of its own run (G22) and each
+SRAM at 5 mW, and a static drop of 0.047% on VGND at the top (ideal
+supplies on the met5 pins). The partition's own drop is 0.0085%. Both
+figures rest on the SRAM's estimate.
 
 Views
 -----
@@ -186,27 +185,20 @@ kit's SRAM abstract states none and the partition's is written the same way.
 Known misses
 ------------
 
-The block is not signed off. Each miss stands in the project's pending list
-with its figure and the run that measured it. The top's figures come from
-release run 1.1 (T21), because release run 1.2 was stopped in the top's ECO
-rounds:
+Both levels pass the sign-off command in release run 1.2 (G22 and T23,
+SIGNOFF PASS, with the release bars as well), but the block is not signed
+off, because two of the project's own checks fail. Each miss stands in the
+project's pending list with its figure and the run that measured it:
 
-* The partition signs off (run G22, setup +0.003 ns, hold +0.051 ns, clock
-  slew 147.4 ps at tt). The top's figures below were measured with the
-  partition of run G19, which missed clock slew on 4 pins, and no top has
-  been signed off with G22 yet.
-* The top misses port skew in shift by 0.1145 ns on one register,
-  ``u_lookup2.u_ram_a.capture0[5]``, clocked 1.3145 ns after the mean at ss,
-  and 4 of its pins are over the 1 ns slew limit at ss_100C_1v60 (1.055 ns).
-  Setup, hold at every corner, clock slew, port skew in func and the
-  capacitance limits pass (run T21).
-* The top's cells take 51.6% of its free area against the 44% target with
-  3 points of tolerance (run T21).
-* Flat timing of T21 with G19 meets hold at both corners (+0.051 ns at
-  ff_n40C_1v95) and misses setup at ss_100C_1v60 by 0.084 ns on one path
-  from ``u_lookup2.u_ram_a.capture0[16]`` into ``u_gapfit2``. The ``cal_*``
-  lanes arrive up to 11.351 ns (``u_gapfit2``) after the mean against the
-  10.229 ns budget at ss, because those capture registers are clocked about
-  2 ns late and the top times these lanes against the partition view's own
-  setup and not against the budget, and down to 0.100 ns against the 0.2 ns
-  floor at ff.
+* Flat timing of T23 with G22 meets setup and hold in both modes at both
+  corners (func setup +0.003 ns at ss_100C_1v60, hold +0.045 ns at
+  ff_n40C_1v95), and the floors at ff hold at every instance. The ``cal_*``
+  lanes arrive up to 10.847 ns after the mean at ``u_gapfit0`` against the
+  10.229 ns budget at ss (10.302 ns at ``u_gapfit2`` and 10.278 ns at
+  ``u_gapfit1``). The worst lane carries three hold delay cells that the
+  floors' repair put on it, because the top's flow times these lanes against
+  the partition view and not against the budget. The partition itself
+  closes at that budget, so the chip sees no timing miss, but the budget
+  does not yet hold at every instance.
+* The top's cells take 52.2% of its free area against the 44% target with
+  3 points of tolerance (run T23).

@@ -523,8 +523,10 @@ G8's input registers are clocked up to 0.13 ns after the mean at ff with a
 hold time near zero, so an earliest arrival of 0.2 ns leaves them without
 delay cells. In the shift mode the tester holds the reset, and the top's SDC
 leaves it without a hold check, so rst_core_n has no floor there. The top measured 0.008 ns at its shortest cal_* lane at ff in
-T11, so the top's hold repair adds the difference on a few lanes, where it
-costs nothing at ss. The partition's view asks only what its registers need,
+T11, so the top's hold repair adds the difference on a few lanes. That is
+free at ss only where the padded lane is not also a long one: in T23 three
+delay cells on ``u_gapfit0/cal_t[21]`` took that lane 0.618 ns past its
+budget in flat timing. The partition's view asks only what its registers need,
 so each ECO round at the top measures every input with a floor at ff against
 the partition's mean register clock, which the partition's views stage
 writes next to each timing view, and an input less than 0.05 ns above its

@@ -165,6 +165,8 @@ T23   mmtp    ECO round 1        -0.115    -0.508    -0.149     0         0     
 T23   mmtp    ECO round 2        -0.166    -0.166    -0.050     0         0                      Release run 1.2
 T23   mmtp    ECO round 3        +0.075    0.000     -0.043     0         0                      Release run 1.2
 T23   mmtp    ECO round 4, GDS   +0.076    0.000     +0.045     0         0                      Release run 1.2
+T23   mmtp    sign-off           +0.076    0.000     +0.045     0         0       426,345        Release run 1.2
+T24p  mmtp    placement          stopped                                                         Release run 1.2
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -200,7 +202,9 @@ stitched placement with G19's views, the gate placement, the slow-lane
 sizing and the floors. G22 and T23 are the third release run (commit
 53bab18). G22 repeats G21 figure for figure, and its last row is sign-off's.
 T23's hold figures after its first three ECO rounds come from the next round's opening report,
-and its last from the ECO stage's report at ff_n40C_1v95. F1 to F3 are floorplan trials of the top on the partition of
+and its last from the ECO stage's report at ff_n40C_1v95; its sign-off row is the
+run taken up again at commit fcc9462. T24p is T23's netlist placed with the bays raised into the
+channels, stopped when global placement diverged. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 
@@ -213,4 +217,4 @@ Pictures
   T10), the global routes' congestion maps
 * runs/pictures/mmtp_route.png (run T7), the top after detailed routing
 * runs/pictures/gapfit_final.png (run G22, release run 1.2) and
-  mmtp_final.png (run T21, release run 1.1), the final layouts
+  mmtp_final.png (run T23, release run 1.2), the final layouts

@@ -7,57 +7,51 @@ with one rejection pass, and sends one combined 64-bit vector to the sector
 logic. It runs on sky130hd at 80.16 MHz (signoff corner ss, 1.60 V, 100 C) as
 a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
-![Top level of release run 1.1, T21](runs/pictures/mmtp_final.png)
+![Top level of release run 1.2, T23](runs/pictures/mmtp_final.png)
 
-This is release 1.2 of the partition and release 1.1 of the top. The design
-is **not signed off**. The RTL is frozen at commit 7146c5f. Release run 1.2
-(`make signoff` from an empty build folder at commit 53bab18, record
-"Release run 1.2") brought the partition to SIGNOFF PASS (run G22), the
-release bars included. The top (T23) reached GDS with setup and hold met in
-the flow's own timing, scan shift and the hand-off passing, and the run was
-stopped before the top's sign-off ended. The top's figures below therefore
-still come from release run 1.1 at commit 07e4757 (T21, record "Release run 1.1"), built with the
-partition of that run (G19) and with the top's flow before the changes of
-commit 23c2a8c. There the top's sign-off met setup and hold at every
-corner, clock slew, port skew in the functional mode and the capacitance
-limits, with DRC, LVS (partitions and SRAMs as black boxes), antennas,
-crossings, power and IR drop passing, and it was open on port skew in shift
-(one register, 1.3145 ns against 1.2 ns) and 4 pins over the slew limit
-(1.055 ns against 1 ns). The top's cells take 51.6% of its free area
-against 44% (3 points allowed). Flat timing of T21 with G19 met hold at
-both corners and missed setup at ss by 0.084 ns on one path into
-`u_gapfit2`, with the `cal_*` budget at that instance and the budget's hold
-floor at three.
+This is release 1.2. Both levels pass the sign-off command, but the design
+is **not signed off**, because two of the project's own checks still fail.
+The RTL is frozen at commit 7146c5f. Release run 1.2 (record "Release run
+1.2") is `make signoff` from an empty build folder at commit 53bab18, taken
+up again in the same build folder at commit 69a5b92 after its first part had
+been stopped in the top's sign-off, with every flow stage kept. The
+partition (G22) and the top (T23) give SIGNOFF PASS, and `signoff run
+--release` gives SIGNOFF PASS at both levels. The top's pass comes from a
+sign-off run at commit fcc9462, after its first run had closed three pending
+rows and its record was rewritten from it. Scan shift through every chain,
+the four-state reset run, the floorplan and chain checks, the clock groups
+and the hand-off pass. Flat timing meets setup and hold in both modes at
+both corners but fails on the partition's `cal_*` budget at three
+instances, and the top's cells take 52.2% of its free area against 44%
+(3 points allowed).
 
 ## Targets and results
 
-Partition figures come from release run 1.2 (G22, commit 53bab18) and top
-figures from release run 1.1 (T21, commit 07e4757), as the run column says.
-Flat timing and the partition budgets were measured on T21 with the
-partition of release 1.1 (G19).
+All figures come from release run 1.2 (G22 and T23 with their sign-off,
+flat timing of T23 with G22).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.013 ns, both in sign-off | G22, T21 |
-| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.051 ns (ff), +0.079 ns (tt), +0.096 ns (ss); mmtp +0.051 ns (ff), +0.075 ns (tt), +0.209 ns (ss) | G22, T21 |
-| flat timing, both levels | the targets at every instance | func ss setup -0.084 ns (one path into u_gapfit2), hold +0.209 ns; func ff setup +4.271 ns, hold +0.051 ns; shift passes at ss, and at ff misses only the budget floor below | G19 with T21 |
-| partition port budgets | derived in the specification | `cal_*` arrives at 11.351 ns at u_gapfit2 against 10.229 ns at ss (the other three pass), and at 0.100 to 0.135 ns against the 0.2 ns floor at ff (u_gapfit0, 2, 3); `cfg_*`, `rst_core_n`, `fit_*` and the scan lanes pass at every instance | G19 with T21 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.076 ns, both in sign-off | G22, T23 |
+| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.051 ns (ff), +0.079 ns (tt), +0.096 ns (ss); mmtp +0.045 ns (ff), +0.096 ns (tt), +0.245 ns (ss) | G22, T23 |
+| flat timing, both levels | the targets at every instance | func ss setup +0.003 ns, hold +0.240 ns; func ff setup +4.199 ns, hold +0.045 ns; shift ss +8.682 / +0.245 ns, shift ff +11.834 / +0.045 ns; fails only on the budgets below | G22 with T23 |
+| partition port budgets | derived in the specification | `cal_*` arrives at 10.847 ns at u_gapfit0, 10.302 ns at u_gapfit2 and 10.278 ns at u_gapfit1 against 10.229 ns at ss; the 0.2 ns floors at ff, `cfg_*`, `rst_core_n`, `fit_*` and the scan lanes pass at every instance | G22 with T23 |
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 51.0% at the final placement (sign-off's figure) | G22 |
-| top utilization | 44% | 51.6% (428,072 um2 of cells over 830,125 um2), against 44% with 3 points of tolerance at the final placement | T21 |
-| channels between partitions | at most 35 um | 10.12 um | T21 |
-| die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T21, G22 |
-| scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists of release 1.1 | G19, T21 |
+| top utilization | 44% | 52.2% (433,688 um2 of cells over 830,125 um2) at the final placement, against 44% with 3 points of tolerance; 41.2% at placement | T23 |
+| channels between partitions | at most 35 um | 10.12 um | T23 |
+| die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T23, G22 |
+| scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G22, T23 |
 | cells, gapfit | ceiling 104,000 | 51,902 synthesized, passes sign-off's size check | G22 |
-| cells, top | ceiling 64,000 | 29,979 synthesized, passes sign-off's size check | T21 |
-| coverage | 90% of lines and branches | top 99.2% lines, 97.8% branches; partition 100% and 100% | T21, G22 |
-| mutants | 85% of all, 70% in control | top 93.3% and 75.0% in control; partition 90.0% and 80.0% | T21, G22 |
-| power | estimate | mmtp 274.1 mW at the sustained workload with G19's partitions (estimate: 5 mW per SRAM); gapfit 36.5 mW | T21, G22 |
-| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.0085%; top 0.047% (estimate: 5 mW per SRAM) | G22, T21 |
-| DRC, LVS, antennas | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G22, T21 |
-| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean (1.2 ns in shift) | gapfit 147.4 ps, port skew 0.181 ns in func against sign-off's 0.3 ns and 0.461 ns in shift against 0.8 ns (ss); mmtp clock slew passes (140.5 ps), port skew passes in func and is 1.3145 ns in shift on one register | G22, T21 |
-| slew, capacitance | 1 ns; each pin's own limit | gapfit passes; mmtp 4 pins over 1 ns at ss (1.055 ns), capacitance passes | G22, T21 |
+| cells, top | ceiling 64,000 | 29,979 synthesized, passes sign-off's size check | T23 |
+| coverage | 90% of lines and branches | top 99.2% lines, 97.8% branches; partition 100% and 100% | T23, G22 |
+| mutants | 85% of all, 70% in control | top 93.3% and 75.0% in control; partition 90.0% and 80.0% | T23, G22 |
+| power | estimate | mmtp 280.0 mW at the sustained workload (estimate: 5 mW per SRAM); gapfit 36.5 mW | T23, G22 |
+| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.0085%; top 0.047% (estimate: 5 mW per SRAM) | G22, T23 |
+| DRC, LVS, antennas | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G22, T23 |
+| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean (1.2 ns in shift) | gapfit 147.4 ps, port skew 0.181 ns in func against sign-off's 0.3 ns and 0.461 ns in shift against 0.8 ns (ss); mmtp 147.3 ps, port skew 0.401 ns at ss in both modes | G22, T23 |
+| slew, capacitance | 1 ns; each pin's own limit | both levels pass; mmtp worst 0.777 ns at ss and 23.29 fF against 27.56 fF on an SRAM output | G22, T23 |
 
 Figures rest on the SRAM's typical-only view wherever a path touches an SRAM,
 so those are estimates. The run records are in the runs folder, with the
@@ -125,38 +119,31 @@ link to a cache folder, and a fresh checkout starts empty.
 ## Open items
 
 Every known miss stands in signoff/pending, with its figure and run. The run
-records "Release run 1.1", "Clock gates, the partition's tree and chain
-ends (G21, T22)" and "Release run 1.2" give the causes:
+record "Release run 1.2" gives the causes:
 
-* The top has not been signed off with the flow of commit 23c2a8c. Release
-  run 1.2 built it to GDS (T23: setup +0.076 ns, hold +0.045 ns in the
-  flow) and was stopped before its sign-off ended. Its sign-off and flat
-  timing with G22 are the next work.
-* Port skew in shift (T21, 1.3145 ns against 1.2 ns) came from a chain's
-  last flip-flop below a capture gate placed 600 um from its registers. The
-  flow now moves such gates to their registers and ends every chain on an
-  ungated flip-flop (commit 23c2a8c, tried at the tree stage in T22 and
-  stitched in T23), not yet measured in a top sign-off.
-* 4 pins of the top were over the slew limit (1.055 ns) in T21, and one SRAM
-  output drove 28.59 fF against 27.56 fF in T22. The ECO now sizes slow
-  lanes up (T22: slew passes) and buffers heavy SRAM outputs, not yet
-  measured in a top sign-off.
-* The `cal_*` lanes missed the partition's budget at `u_gapfit2` and its
-  floor at ff in flat timing of T21 with G19. The ECO now holds each
-  partition input to the floor (T23: 203 inputs in its first round, none
-  under it in the second), and the late capture subtree behind the setup
-  miss has its gate moved. Flat timing has not been run since.
-* The gated capture groups come out later than the top's other registers
-  after routing, because the ECO's repair of slow nets inside the tree puts
-  clock buffers on their subtrees (T22: 0.2 to 1.1 ns later than T21).
-* The top's cells take 51.6% of the free area against 44% with 3 points of
-  tolerance (T21), and 52.2% in T23. Repair at placement puts in 8,352 buffers (about
-  60,000 um2) for slew and capacitance at ss (T23), and a probe of downsizing on T23's placement
-  took off only about one point while breaking slew and capacitance limits.
+* The partition's `cal_*` budget (82% of the period, 10.229 ns at ss) does
+  not hold at three instances, up to 10.847 ns at u_gapfit0, although flat
+  timing is met. The worst lane carries three hold delay cells that the
+  floors' hold repair put on it, since the top's flow times these lanes
+  against the partition view and not against the budget. A ceiling at ss
+  for each budgeted input in the ECO, beside the floor at ff, is the next
+  step; it is not in the flow yet.
+* The top's cells take 52.2% of the free area against 44% with 3 points of
+  tolerance (T23), 41.2% at placement. The tree, the pre-route margins, hold
+  repair and the ECO add 18% to the placed area. Downsizing on T23's
+  placement took off about one point while breaking slew and capacitance
+  limits, and raising the bays 106 um into the SRAM channels (T24p) made
+  global placement diverge. Neither is in the flow.
+* The gated capture registers are clocked up to 10.080 ns at ss against a
+  mean of 7.581 ns for the top's registers, because the ECO's repair of slow
+  nets inside the tree deepens their subtrees. Sign-off passes, but this is
+  where the late `cal_*` lanes start.
 * OpenROAD's resizer stops on RSZ-0074 (a global route that misses a pin) in
   some ECO rounds at both levels, and crashed on routed layouts without a
-  fresh global route. Each ECO round now starts with a global route of the
+  fresh global route. Each ECO round starts with a global route of the
   whole layout, and a stopped repair is logged while the round goes on.
+* `make signoff` takes about six hours from an empty build folder (partition
+  110 minutes, top 180 minutes after it, top sign-off about an hour).
 
 ## Documents
 
