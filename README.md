@@ -77,9 +77,8 @@ placement, scan stitching and shift simulation run in `make signoff`.
 The steps run side by side (scripts/ci.sh), each with its log in
 build/ci/logs. The run ends with a table of the steps and their times and a
 line `ci: N passed, N failed`. From an empty build folder with an empty
-HOME it took 16 minutes 58 seconds for commit 53bab18, at a lower priority
-beside the release run's top ECO (8 minutes 31 seconds for commit 860eda8 on
-an idle machine). The partition's placement is the
+HOME it took 14 minutes 41 seconds for commit 905ab28 on an otherwise idle
+machine (14 passed, 0 failed). The partition's placement is the
 longest step.
 
 ## Tools
