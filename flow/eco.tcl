@@ -181,6 +181,86 @@ if {$level eq "mmtp"} {
   puts [format "eco: %d of %d port registers clocked more than %.1f ns ahead of %.3f ns" \
     [llength $early_ports] [llength $clock_pins] $port_lead_limit $mean]
 }
+
+# PARTITION INPUT CEILINGS
+# The partition's view asks only what its input registers need, which lies
+# past the specification's budget, so setup and hold repair at the top saw
+# slack that the budget does not give. In T23 the floors' hold repair put
+# three dlygate4sd3_1 cells (3.7 ns at ss) on u_gapfit0/cal_t[21], and the
+# lane reached 10.847 ns against its 10.229 ns budget in flat timing. An input
+# whose budget is tighter than its view's check therefore gets a maximum delay
+# at ss that leaves it exactly the slack to its budget, less 0.15 ns for the
+# hold repair below, which can spend a lane's slack down to zero on its
+# estimate before the lane is routed again. Setup repair then mends a lane past
+# its budget, and hold repair keeps within it. On T23 this measure came out
+# 0.11 ns later than flat timing's at each of the three late instances. Like
+# the floors, these delays live in this session only, and sign-off times the
+# view's check.
+if {$level eq "mmtp"} {
+  set ceiling_scene ss_100C_1v60
+  set ceiling_margin 0.15
+  array set budget_fraction {cal_ 0.82 cfg_ 0.60 rst_core_n 0.75}
+  set clock_file [open $partition_views/gapfit_$ceiling_scene.clock]
+  set clock_text [read $clock_file]
+  close $clock_file
+  if {![regexp {mean_register_clock_arrival_ns ([0-9.]+)} $clock_text -> internal_mean]} {
+    error "$partition_views/gapfit_$ceiling_scene.clock gives no mean register clock"
+  }
+  set period [get_property -object_type clock clk_core period]
+
+  # The latest arrival is counted at the partition's pin and the instance's
+  # clock from its clk_core pin, as flat timing counts them from the loads
+  # and registers inside.
+  set instance_clock {}
+  foreach cell [get_cells -filter "ref_name == gapfit"] {
+    set name [get_full_name $cell]
+    dict set instance_clock $name [scene_clock_arrival [get_pins $name/clk_core] $ceiling_scene]
+  }
+  set budget_slacks {}
+  set worst_late -inf
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == gapfit"] -filter "direction==input"] {
+    set name [get_full_name $pin]
+    if {![regexp {^([^/]+)/(cal_|cfg_|rst_core_n)} $name -> instance group]} {
+      continue
+    }
+    set view_slack [get_property $pin slack_max]
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    if {![string is double -strict $view_slack] || abs($view_slack) > 1e6 || abs($arrival) > 1e6} {
+      error "partition input $name is not timed at $ceiling_scene"
+    }
+    set late [expr {$arrival - [dict get $instance_clock $instance] - $internal_mean}]
+    set worst_late [expr {max($worst_late, $late)}]
+    set budget_slack [expr {$budget_fraction($group) * $period - $ceiling_margin - $late}]
+    if {$budget_slack < $view_slack} {
+      dict set budget_slacks $name $budget_slack
+    }
+  }
+
+  # A maximum delay's slack moves one for one with its value, so the slack of
+  # a delay of zero gives each pin's offset. Every exception change times the
+  # whole design again, so the pins are set together.
+  foreach name [dict keys $budget_slacks] {
+    set_max_delay 0 -to [get_pins $name]
+  }
+  set offsets {}
+  foreach name [dict keys $budget_slacks] {
+    dict set offsets $name [get_property [get_pins $name] slack_max]
+  }
+  dict for {name budget_slack} $budget_slacks {
+    set_max_delay [expr {$budget_slack - [dict get $offsets $name]}] -to [get_pins $name]
+  }
+  set ceiling_error 0.0
+  dict for {name budget_slack} $budget_slacks {
+    set ceiling_error [expr {max($ceiling_error, abs([get_property [get_pins $name] slack_max] - $budget_slack))}]
+  }
+  if {$ceiling_error > 0.005} {
+    error [format "partition input ceilings are %.3f ns off their budgets" $ceiling_error]
+  }
+  puts [format "eco: %d partition inputs held to their budgets at %s (latest %.3f ns)" \
+    [dict size $budget_slacks] $ceiling_scene $worst_late]
+  set setup_miss [expr {[sta::worst_slack -max] < 0}]
+}
+
 puts [format "eco: setup %s, hold %s, slew or capacitance %s" \
   [expr {$setup_miss ? "missed" : "met"}] [expr {$hold_miss ? "missed" : "met"}] \
   [expr {$electrical_miss ? "missed" : "met"}]]
