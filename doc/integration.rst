@@ -52,24 +52,24 @@ block's clock pin as a sink with this insertion, so that the collector's and
 the sector logic's registers are clocked with the block's registers, and it
 must hold the skew between them within what the port budgets leave.
 
-Figures of release run 1.2's final layout (T23) with the ECO stage's
+Figures of run T25's final layout with the ECO stage's
 extraction, from ``make clock-groups`` (mean arrival after the ``clk_core``
 pin in ns, with the spread in parentheses, and the worst edge):
 
 ========================  ===============  ===============  ===============  ==========
 group                     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     edge, tt
 ========================  ===============  ===============  ===============  ==========
-top registers             7.581 (1.261)    4.319 (0.731)    2.880 (0.474)    147.3 ps
-gated registers           8.331 (2.248)    4.674 (1.271)    3.116 (0.827)    130.9 ps
-SRAM clock pins           7.812 (1.135)    4.447 (0.654)    2.963 (0.425)    131.4 ps
-partition registers       7.820 (0.128)    4.423 (0.081)    2.933 (0.052)    173.9 ps
+top registers             7.617 (1.264)    4.341 (0.732)    2.894 (0.475)    147.4 ps
+gated registers           8.354 (2.273)    4.698 (1.303)    3.122 (0.836)    130.6 ps
+SRAM clock pins           7.856 (0.964)    4.474 (0.551)    2.980 (0.360)    133.0 ps
+partition registers       7.810 (0.133)    4.419 (0.083)    2.930 (0.054)    173.9 ps
 ========================  ===============  ===============  ===============  ==========
 
 The partition row is its pin arrival plus the view's internal insertion, and
 its spread is that of the four pins. The partition's edge is that of its four
 clock pins, which sign-off does not count as register pins. Every register
-group is under 150 ps at tt, and sign-off reads 147.29 ps at the worst
-register pin. The gated capture registers reach from 7.832 to 10.080 ns at
+group is under 150 ps at tt, and sign-off reads 147.44 ps at the worst
+register pin. The gated capture registers reach from 7.839 to 10.112 ns at
 ss, because the ECO's repair of slow nets inside the tree deepens their
 subtrees. The chip sees the block's registers about 7.6 ns after its
 ``clk_core`` pin at ss.
@@ -104,7 +104,7 @@ are budgeted at 40% of the shift period. In functional use scan_en must be 0,
 and the scan ports carry nothing: the functional constraints leave their
 setup untimed and keep their hold. ``make scan-shift-mmtp`` shifts a pattern
 through every chain of the final netlist in simulation (no timing), and it
-passes on the release run's netlist (T23).
+passes on T25's netlist.
 
 Power
 -----
@@ -118,7 +118,7 @@ drop limit of 3% per rail is shared as 1.5% inside the partition and 1.5% at
 the top, so the chip's own drop down to the block's met5 comes on top of the
 block's figure. Each SRAM counts as 5 mW in the block's power figure.
 
-Release run 1.2's sign-off reads 280.0 mW for the block at its sustained
+T25's sign-off reads 280.0 mW for the block at its sustained
 workload, with each partition at the 36.5 mW of its own run (G22) and each
 SRAM at 5 mW, and a static drop of 0.047% on VGND at the top (ideal
 supplies on the met5 pins). The partition's own drop is 0.0085%. Both
@@ -171,7 +171,10 @@ scan_out*      hold only                   output 32 ns
 The top must keep each functional partition input at least 0.2 ns after the
 mean clock arrival at every corner, because the partition puts no hold delay
 on its inputs. Flat timing of both levels with the sign-off extraction of
-each, every partition instance annotated, is ``make flat-timing``.
+each, every partition instance annotated, is ``make flat-timing``. In T25
+with G22 every budget holds at every instance: the latest ``cal_*`` lane
+arrives 9.757 ns after the mean at ``u_gapfit2`` at ss_100C_1v60, and the
+earliest 0.221 ns after it at ff_n40C_1v95.
 
 Estimates
 ---------
@@ -185,20 +188,15 @@ kit's SRAM abstract states none and the partition's is written the same way.
 Known misses
 ------------
 
-Both levels pass the sign-off command in release run 1.2 (G22 and T23,
-SIGNOFF PASS, with the release bars as well), but the block is not signed
-off, because two of the project's own checks fail. Each miss stands in the
-project's pending list with its figure and the run that measured it:
+Both levels pass the sign-off command (G22 in release run 1.2, and T25, the
+top's ECO run again from release run 1.2's routed database with a ceiling
+at ss on each budgeted partition input), and flat timing of T25 with G22
+passes in both modes at both corners with every partition budget met. The
+block is not signed off, because one of the project's own checks fails and
+T25 does not come from one ``make signoff``:
 
-* Flat timing of T23 with G22 meets setup and hold in both modes at both
-  corners (func setup +0.003 ns at ss_100C_1v60, hold +0.045 ns at
-  ff_n40C_1v95), and the floors at ff hold at every instance. The ``cal_*``
-  lanes arrive up to 10.847 ns after the mean at ``u_gapfit0`` against the
-  10.229 ns budget at ss (10.302 ns at ``u_gapfit2`` and 10.278 ns at
-  ``u_gapfit1``). The worst lane carries three hold delay cells that the
-  floors' repair put on it, because the top's flow times these lanes against
-  the partition view and not against the budget. The partition itself
-  closes at that budget, so the chip sees no timing miss, but the budget
-  does not yet hold at every instance.
-* The top's cells take 52.2% of its free area against the 44% target with
-  3 points of tolerance (run T23).
+* The top's cells take 52.3% of its free area against the 44% target with
+  3 points of tolerance (run T25). The pending list holds the figure.
+* The gated capture registers are clocked up to 10.112 ns after the
+  ``clk_core`` pin at ss, 2.5 ns after the top's mean. Sign-off and flat
+  timing pass with them.

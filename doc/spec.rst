@@ -535,6 +535,19 @@ slack. That delay adds to the view's hold check in the round's own timing
 only, so the hold repair pads exactly those lanes; sign-off times the view
 alone, and flat timing checks the floor.
 
+The budget itself needs the same treatment at ss. The view's setup check at a
+partition input asks only for the input buffer and the register's setup, so
+the top's repair saw slack on lanes that were already past their budget, and
+the hold repair for the floors was free to spend it. Each ECO round at the top
+therefore measures every budgeted input at ss against the partition's mean
+register clock, and an input whose budget is tighter than the view's check
+gets a maximum delay that leaves it its slack to the budget less 0.15 ns. The
+margin covers the hold repair, which can take a lane to zero slack on its
+placement estimate before the lane is routed again. Like the floors, these
+delays are in the round's own timing only. In T25 the latest ``cal_*`` lane
+came to 9.757 ns against the 10.229 ns budget in flat timing, with every
+floor held.
+
 Floorplan
 ---------
 

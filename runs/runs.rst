@@ -167,6 +167,11 @@ T23   mmtp    ECO round 3        +0.075    0.000     -0.043     0         0     
 T23   mmtp    ECO round 4, GDS   +0.076    0.000     +0.045     0         0                      Release run 1.2
 T23   mmtp    sign-off           +0.076    0.000     +0.045     0         0       426,345        Release run 1.2
 T24p  mmtp    placement          stopped                                                         Release run 1.2
+T25   mmtp    ECO round 1        -0.114    -0.485    -0.151     0         0                      Partition input ceilings (T25)
+T25   mmtp    ECO round 2        -0.205    -0.520    -0.118     0         0                      Partition input ceilings (T25)
+T25   mmtp    ECO round 3        +0.227    0.000     -0.083     0         0                      Partition input ceilings (T25)
+T25   mmtp    ECO round 4, GDS   +0.226    0.000     +0.045     0         0                      Partition input ceilings (T25)
+T25   mmtp    sign-off           +0.226    0.000     +0.045     0         0       426,632        Partition input ceilings (T25)
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -204,7 +209,10 @@ sizing and the floors. G22 and T23 are the third release run (commit
 T23's hold figures after its first three ECO rounds come from the next round's opening report,
 and its last from the ECO stage's report at ff_n40C_1v95; its sign-off row is the
 run taken up again at commit fcc9462. T24p is T23's netlist placed with the bays raised into the
-channels, stopped when global placement diverged. F1 to F3 are floorplan trials of the top on the partition of
+channels, stopped when global placement diverged. T25 is T23's routed
+database taken through the top's ECO again with the partition input
+ceilings (commit 1e886d7), with G22 as its partition; its rows follow T23's
+convention. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 
@@ -217,4 +225,4 @@ Pictures
   T10), the global routes' congestion maps
 * runs/pictures/mmtp_route.png (run T7), the top after detailed routing
 * runs/pictures/gapfit_final.png (run G22, release run 1.2) and
-  mmtp_final.png (run T23, release run 1.2), the final layouts
+  mmtp_final.png (run T25), the final layouts

@@ -19,17 +19,17 @@ mmtp,bench_crossings,2164
 mmtp,bench_latency_cycles,35
 mmtp,bench_vector_interval_cycles,2
 mmtp,bench_vectors,2164
-mmtp,cell_area_um2,426345
+mmtp,cell_area_um2,426632
 mmtp,core_area_um2,9.81727e+06
 mmtp,die_area_um2,9.88684e+06
 mmtp,excepted_endpoints,1554
 mmtp,exceptions,28
-mmtp,hold_slack_ns,0.044819
+mmtp,hold_slack_ns,0.045284
 mmtp,max_delays_ns,52.475
 mmtp,period_ns,12.475
-mmtp,power_mw,280.043
-mmtp,setup_slack_ns,0.076184
+mmtp,power_mw,280.002
+mmtp,setup_slack_ns,0.226496
 mmtp,synth_cells,29979
 mmtp,timed_endpoints,19383
 mmtp,vectors_per_crossing,1
-mmtp,wire_length_um,5.23358e+06
+mmtp,wire_length_um,5.23462e+06

@@ -7,51 +7,54 @@ with one rejection pass, and sends one combined 64-bit vector to the sector
 logic. It runs on sky130hd at 80.16 MHz (signoff corner ss, 1.60 V, 100 C) as
 a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
-![Top level of release run 1.2, T23](runs/pictures/mmtp_final.png)
+![Top level of run T25](runs/pictures/mmtp_final.png)
 
-This is release 1.2. Both levels pass the sign-off command, but the design
-is **not signed off**, because two of the project's own checks still fail.
-The RTL is frozen at commit 7146c5f. Release run 1.2 (record "Release run
-1.2") is `make signoff` from an empty build folder at commit 53bab18, taken
-up again in the same build folder at commit 69a5b92 after its first part had
-been stopped in the top's sign-off, with every flow stage kept. The
-partition (G22) and the top (T23) give SIGNOFF PASS, and `signoff run
---release` gives SIGNOFF PASS at both levels. The top's pass comes from a
-sign-off run at commit fcc9462, after its first run had closed three pending
-rows and its record was rewritten from it. Scan shift through every chain,
-the four-state reset run, the floorplan and chain checks, the clock groups
-and the hand-off pass. Flat timing meets setup and hold in both modes at
-both corners but fails on the partition's `cal_*` budget at three
-instances, and the top's cells take 52.2% of its free area against 44%
-(3 points allowed).
+This is release 1.2, with the top's ECO run again since. Both levels pass
+the sign-off command and every one of the project's own checks passes
+except the top's utilization, so the design is **not signed off**. The RTL
+is frozen at commit 7146c5f.
+
+Release run 1.2 (record "Release run 1.2") is `make signoff` from an empty
+build folder at commit 53bab18, taken up again in the same build folder at
+commit 69a5b92 after its first part had been stopped in the top's sign-off.
+It gave SIGNOFF PASS for the partition (G22) and the top (T23), also with
+`--release`, but flat timing failed on the partition's `cal_*` budget at
+three instances. Run T25 (record "Partition input ceilings (T25)") took
+T23's routed database through the top's ECO again at commit 1e886d7, where
+each budgeted partition input has a ceiling at ss, with G22 as its
+partition. T25 gives SIGNOFF PASS, flat timing passes in both modes at both
+corners with every budget met at every instance, and scan shift, the
+floorplan and chain checks, the clock groups and the hand-off pass. T25 is
+not one `make signoff` run, and the top's cells take 52.3% of its free area
+against 44% (3 points allowed).
 
 ## Targets and results
 
-All figures come from release run 1.2 (G22 and T23 with their sign-off,
-flat timing of T23 with G22).
+Partition figures come from release run 1.2 (G22 and its sign-off); top
+figures from T25 and its sign-off, and flat timing from T25 with G22.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.076 ns, both in sign-off | G22, T23 |
-| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.051 ns (ff), +0.079 ns (tt), +0.096 ns (ss); mmtp +0.045 ns (ff), +0.096 ns (tt), +0.245 ns (ss) | G22, T23 |
-| flat timing, both levels | the targets at every instance | func ss setup +0.003 ns, hold +0.240 ns; func ff setup +4.199 ns, hold +0.045 ns; shift ss +8.682 / +0.245 ns, shift ff +11.834 / +0.045 ns; fails only on the budgets below | G22 with T23 |
-| partition port budgets | derived in the specification | `cal_*` arrives at 10.847 ns at u_gapfit0, 10.302 ns at u_gapfit2 and 10.278 ns at u_gapfit1 against 10.229 ns at ss; the 0.2 ns floors at ff, `cfg_*`, `rst_core_n`, `fit_*` and the scan lanes pass at every instance | G22 with T23 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.226 ns, both in sign-off | G22, T25 |
+| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.051 ns (ff), +0.079 ns (tt), +0.096 ns (ss); mmtp +0.045 ns (ff), +0.098 ns (tt), +0.238 ns (ss) | G22, T25 |
+| flat timing, both levels | the targets at every instance | passes: func ss setup +0.003 ns, hold +0.238 ns; func ff setup +4.188 ns, hold +0.045 ns; shift ss +8.671 / +0.264 ns, shift ff +11.834 / +0.045 ns | G22 with T25 |
+| partition port budgets | derived in the specification | pass at every instance: `cal_*` latest 9.757 ns (u_gapfit2) against 10.229 ns at ss, earliest 0.221 ns against the 0.2 ns floor at ff; `cfg_*`, `rst_core_n`, `fit_*` and the scan lanes pass | G22 with T25 |
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 51.0% at the final placement (sign-off's figure) | G22 |
-| top utilization | 44% | 52.2% (433,688 um2 of cells over 830,125 um2) at the final placement, against 44% with 3 points of tolerance; 41.2% at placement | T23 |
-| channels between partitions | at most 35 um | 10.12 um | T23 |
-| die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T23, G22 |
-| scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G22, T23 |
+| top utilization | 44% | 52.3% (433,905 um2 of cells over 830,125 um2) at the final placement, against 44% with 3 points of tolerance; 41.2% at placement | T25 |
+| channels between partitions | at most 35 um | 10.12 um | T25 |
+| die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T25, G22 |
+| scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G22, T25 |
 | cells, gapfit | ceiling 104,000 | 51,902 synthesized, passes sign-off's size check | G22 |
-| cells, top | ceiling 64,000 | 29,979 synthesized, passes sign-off's size check | T23 |
-| coverage | 90% of lines and branches | top 99.2% lines, 97.8% branches; partition 100% and 100% | T23, G22 |
-| mutants | 85% of all, 70% in control | top 93.3% and 75.0% in control; partition 90.0% and 80.0% | T23, G22 |
-| power | estimate | mmtp 280.0 mW at the sustained workload (estimate: 5 mW per SRAM); gapfit 36.5 mW | T23, G22 |
-| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.0085%; top 0.047% (estimate: 5 mW per SRAM) | G22, T23 |
-| DRC, LVS, antennas | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G22, T23 |
-| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean (1.2 ns in shift) | gapfit 147.4 ps, port skew 0.181 ns in func against sign-off's 0.3 ns and 0.461 ns in shift against 0.8 ns (ss); mmtp 147.3 ps, port skew 0.401 ns at ss in both modes | G22, T23 |
-| slew, capacitance | 1 ns; each pin's own limit | both levels pass; mmtp worst 0.777 ns at ss and 23.29 fF against 27.56 fF on an SRAM output | G22, T23 |
+| cells, top | ceiling 64,000 | 29,979 synthesized, passes sign-off's size check | T25 |
+| coverage | 90% of lines and branches | top 99.2% lines, 97.8% branches; partition 100% and 100% | T25, G22 |
+| mutants | 85% of all, 70% in control | top 93.3% and 75.0% in control; partition 90.0% and 80.0% | T25, G22 |
+| power | estimate | mmtp 280.0 mW at the sustained workload (estimate: 5 mW per SRAM); gapfit 36.5 mW | T25, G22 |
+| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.0085%; top 0.047% (estimate: 5 mW per SRAM) | G22, T25 |
+| DRC, LVS, antennas | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G22, T25 |
+| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean (1.2 ns in shift) | gapfit 147.4 ps, port skew 0.181 ns in func against sign-off's 0.3 ns and 0.461 ns in shift against 0.8 ns (ss); mmtp 147.4 ps, port skew 0.396 ns at ss in both modes | G22, T25 |
+| slew, capacitance | 1 ns; each pin's own limit | both levels pass; mmtp worst 0.778 ns at ss and 23.29 fF against 27.56 fF on an SRAM output | G22, T25 |
 
 Figures rest on the SRAM's typical-only view wherever a path touches an SRAM,
 so those are estimates. The run records are in the runs folder, with the
@@ -98,7 +101,7 @@ when one of the other tools is not there.
 | `make gapfit-scan`, `make mmtp-scan` | scan chains stitched by placement, with the stitched netlist |
 | `make gapfit-cts`, `make mmtp-cts` | clock tree, then setup and hold repair at ss and ff. At the top: a buffer beside each clock port, the SRAM clock pins on register leaves, the partition pins on a tree of their own from the port, the register tree and early clock gates delayed to the partitions' registers, and long wires buffered at 1,000 um, with every net held to half the slew limit and 70% of its capacitance limit |
 | `make gapfit-route`, `make mmtp-route` | global route (at the top followed by slew, capacitance and setup repair at the same margins), hold repair, antenna repair, detailed route |
-| `make gapfit-eco`, `make mmtp-eco` | rounds of extraction at ss, tt and ff with the kit's corner rules, slew, capacitance, setup, clock and hold repair, rerouting and antenna repair on the routed database, then the timing report of each corner. The partition takes three rounds, the third sizing cells only. The top takes four: each starts with a global route, the first three also repair nets inside the clock tree, from the third on setup is mended by sizing, and early port registers get a clock buffer |
+| `make gapfit-eco`, `make mmtp-eco` | rounds of extraction at ss, tt and ff with the kit's corner rules, slew, capacitance, setup, clock and hold repair, rerouting and antenna repair on the routed database, then the timing report of each corner. The partition takes three rounds, the third sizing cells only. The top takes four: each starts with a global route, the first three also repair nets inside the clock tree, from the third on setup is mended by sizing, early port registers get a clock buffer, and each budgeted partition input is held to its floor at ff and its budget at ss |
 | `make gapfit-final`, `make mmtp-final` | fill, final database, DEF, netlist and GDS |
 | `make gapfit-abstract` | partition LEF (with antenna gate areas) and Liberty at ss, tt and ff, each corner in its own session |
 | `make check-top-gds` | the partitions and SRAMs of the top's GDS against the final DEF, and their layouts in full |
@@ -117,26 +120,26 @@ link to a cache folder, and a fresh checkout starts empty.
 
 ## Open items
 
-Every known miss stands in signoff/pending, with its figure and run. The run
-record "Release run 1.2" gives the causes:
+Every known miss stands in signoff/pending, with its figure and run. The
+records "Release run 1.2" and "Partition input ceilings (T25)" give the
+causes:
 
-* The partition's `cal_*` budget (82% of the period, 10.229 ns at ss) does
-  not hold at three instances, up to 10.847 ns at u_gapfit0, although flat
-  timing is met. The worst lane carries three hold delay cells that the
-  floors' hold repair put on it, since the top's flow times these lanes
-  against the partition view and not against the budget. A ceiling at ss
-  for each budgeted input in the ECO, beside the floor at ff, is the next
-  step; it is not in the flow yet.
-* The top's cells take 52.2% of the free area against 44% with 3 points of
-  tolerance (T23), 41.2% at placement. The tree, the pre-route margins, hold
-  repair and the ECO add 18% to the placed area. Downsizing on T23's
-  placement took off about one point while breaking slew and capacitance
-  limits, and raising the bays 106 um into the SRAM channels (T24p) made
-  global placement diverge. Neither is in the flow.
-* The gated capture registers are clocked up to 10.080 ns at ss against a
-  mean of 7.581 ns for the top's registers, because the ECO's repair of slow
-  nets inside the tree deepens their subtrees. Sign-off passes, but this is
-  where the late `cal_*` lanes start.
+* The top's cells take 52.3% of the free area against 44% with 3 points of
+  tolerance (T25), 41.2% at placement. The tree, the pre-route margins, hold
+  repair and the ECO add 18% to the placed area. Three attempts are
+  recorded: the free-area sizing of T7 and T8, downsizing on T23's
+  placement, which took off about one point while breaking slew and
+  capacitance limits, and raising the bays 106 um into the SRAM channels
+  (T24p), which made global placement diverge. None of them is in the flow.
+* T25's figures do not come from one `make signoff`: the top's ECO ran
+  again from T23's routed database with G22 as its partition. The next
+  release run rebuilds both levels with the ceilings.
+* The gated capture registers are clocked up to 10.112 ns at ss against a
+  mean of 7.617 ns for the top's registers, because the ECO's repair of slow
+  nets inside the tree deepens their subtrees. Sign-off and flat timing
+  pass with them.
+* The floors and the ceilings at the partition inputs are computed at one
+  corner each (ff and ss). Flat timing checks both at both corners.
 * OpenROAD's resizer stops on RSZ-0074 (a global route that misses a pin) in
   some ECO rounds at both levels, and crashed on routed layouts without a
   fresh global route. Each ECO round starts with a global route of the
