@@ -83,8 +83,10 @@ of T23's:
   capacitance/func/ss_100C_1v60 pass 0 pins over; worst
     u_lookup3.u_ram_a.u_sram/dout0[4] 23.29 fF (at most 27.56)
 
-The lock check had nothing to compare in the run's clone and is not
-applicable there. ``make flat-timing`` on both sign-offs' netlists and
+``signoff run --release`` on T25, into its own output folder, also gave
+SIGNOFF PASS (30 passed). The lock check had nothing to compare in the
+run's clone and is not applicable there; in the project's checkout
+``signoff lock`` gives LOCK PASS. ``make flat-timing`` on both sign-offs' netlists and
 extraction passed in all four runs:
 
 ==========================  ============  ===========

@@ -22,7 +22,7 @@ It gave SIGNOFF PASS for the partition (G22) and the top (T23), also with
 three instances. Run T25 (record "Partition input ceilings (T25)") took
 T23's routed database through the top's ECO again at commit 1e886d7, where
 each budgeted partition input has a ceiling at ss, with G22 as its
-partition. T25 gives SIGNOFF PASS, flat timing passes in both modes at both
+partition. T25 gives SIGNOFF PASS, also with `--release`, flat timing passes in both modes at both
 corners with every budget met at every instance, and scan shift, the
 floorplan and chain checks, the clock groups and the hand-off pass. T25 is
 not one `make signoff` run, and the top's cells take 52.3% of its free area
