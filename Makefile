@@ -383,16 +383,19 @@ handoff: build/mmtp/8_final.gds check-top-gds $(MMTP_VIEWS) $(GAPFIT_VIEWS)
 # the project's own checks. Steps run side by side once the steps they wait for
 # have ended, also when one of those failed. The top is placed while the
 # partition is routed, since its placement reads only the placed partition.
-# No two make calls build the same level's stages at once.
+# No two make calls build the same level's stages at once. The release bars
+# run beside each level's own sign-off, in folders of their own.
 SIGNOFF_STEPS := \
   "reset-four-state: $(MAKE) reset-four-state" \
   "gapfit-plan: $(MAKE) gapfit-plan" \
   "gapfit after gapfit-plan: $(MAKE) gapfit-final gapfit-abstract" \
   "mmtp-scan after gapfit-plan: $(MAKE) mmtp-scan" \
   "gapfit-signoff after gapfit: signoff run signoff/gapfit.toml -j 4 --out build/signoff/gapfit" \
+  "gapfit-release after gapfit-signoff: signoff run signoff/gapfit.toml --release -j 4 --out build/signoff/gapfit-release" \
   "gapfit-floorplan after gapfit: openroad -python scripts/check_floorplan.py build/gapfit/8_final.odb --pending signoff/pending" \
   "mmtp after gapfit mmtp-scan: $(MAKE) mmtp-final" \
   "mmtp-signoff after mmtp: signoff run signoff/mmtp.toml -j 8 --out build/signoff/mmtp" \
+  "mmtp-release after mmtp: nice -n 10 signoff run signoff/mmtp.toml --release -j 6 --out build/signoff/mmtp-release" \
   "mmtp-floorplan after mmtp: openroad -python scripts/check_floorplan.py build/mmtp/8_final.odb --pending signoff/pending" \
   "scan-shift-gapfit after mmtp: $(MAKE) scan-shift-gapfit" \
   "scan-shift-mmtp after scan-shift-gapfit: $(MAKE) scan-shift-mmtp" \
