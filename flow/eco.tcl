@@ -292,11 +292,27 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0 
 
   # REPAIR
   # Should a repair still stop, what it changed up to then stands, the stop is
-  # logged, and the sign-off run measures what remains.
+  # logged, and the sign-off run measures what remains. RSZ-0074 names a net
+  # whose global route misses some of its pins, and the resizer builds that
+  # tree for every buffering move at its driver, also with the net set
+  # dont_touch. In release run 1.3 it stopped the partition's second and third
+  # setup repair before their first move, on the same net each time, and left
+  # setup at -0.237 ns. A setup repair stopped there runs again by sizing alone.
   proc try_repair {args} {
-    if {[catch {{*}$args} message]} {
-      puts "eco: [lindex $args 0] stopped: $message"
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
     }
+    if {$message eq "RSZ-0074" && [lrange $args 0 1] eq {repair_timing -setup}
+        && [regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> net_name]} {
+      puts "eco: repair_timing stopped on RSZ-0074 at $net_name, and runs again by sizing alone"
+      if {![catch {{*}$args -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
+        return
+      }
+    }
+    puts "eco: [lindex $args 0] stopped: $message"
   }
   # repair_design goes first even with nothing to repair. A round that began
   # with repair_timing crashed OpenROAD at its first cell swap, in the global

@@ -108,7 +108,7 @@ when one of the other tools is not there.
 | `make check-top-gds` | the partitions and SRAMs of the top's GDS against the final DEF, and their layouts in full |
 | `make top-gds-test` | that check on a good GDS (`TOP_GDS`) and on eight broken copies of it, which must fail |
 | `make handoff` | the top's GDS check, then GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC of both levels in build/handoff, with checksums |
-| `make signoff` | every level to GDS, `signoff run` at both levels, the project's own checks and the hand-off views, side by side where they do not depend on each other |
+| `make signoff` | every level to GDS, `signoff run` at both levels (also with `--release`, into build/signoff/LEVEL-release), the project's own checks and the hand-off views, side by side where they do not depend on each other |
 | `make scan-shift-gapfit`, `make scan-shift-mmtp` | shift simulation through every chain of a final netlist |
 | `make signoff-record` | runs/signoff.csv from the last sign-off report of each level (sign-off's record check compares each run with it) |
 | `make clock-groups` | insertion, skew and slew of the top's clock groups on its final layout at ss, tt and ff |
@@ -144,7 +144,8 @@ causes:
 * OpenROAD's resizer stops on RSZ-0074 (a global route that misses a pin) in
   some ECO rounds at both levels, and crashed on routed layouts without a
   fresh global route. Each ECO round starts with a global route of the
-  whole layout, and a stopped repair is logged while the round goes on.
+  whole layout, a setup repair stopped on RSZ-0074 runs again by sizing
+  alone, and any other stop is logged while the round goes on.
 * `make signoff` takes about six hours from an empty build folder (partition
   110 minutes, top 180 minutes after it, top sign-off about an hour).
 
