@@ -582,6 +582,15 @@ T10), with the collector and the sector logic on the south edge. APB, clocks, re
 * The vertical channels and the routing rows are placement keep-outs, because
   placed logic in a channel mouth makes global routing overflow there. The
   bays are sized so that the free area holds the top's placed cells at 44%.
+* The utilization target is met at the final layout, where the tree, the
+  repair margins, hold repair and the ECO have added about 27% to the placed
+  area (run T25: 433,905 um2 against 366,000 um2 planned). Each edge channel
+  is therefore kept out only over the 60 um that its signals need, next to
+  the SRAM column, and its outer part beside copy A (211.1 x 372.6 um) is an
+  edge bay. The edge bays are sized so that the free area, 987,335 um2, holds
+  434,000 um2 at 44%. Bays raised into the inner channels instead drew the
+  lanes' logic into the channel mouths (run T29p), so the inner channels stay
+  whole.
 * The top's lanes cross up to 4.5 mm of the die. They are buffered before
   routing at 1,000 um, about 0.18 pF of met2, which a buf_8 drives at ss with
   an edge of about 0.8 ns. Routing then adds detours and antenna diodes (8 to

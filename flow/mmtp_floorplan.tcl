@@ -185,6 +185,20 @@ set partition_y [expr {$core_top - $partition_height}]
 set die_height [expr {$core_top + $core_margin_y}]
 
 set free_area [expr {$core_width * $south_band + $bay_width * $bay_depth + $strip_area}]
+
+# EDGE BAYS
+# The partitions set the column pitch, so each edge channel is about 271 um
+# wide where its signals need 60 um. The outer part beside copy A is a bay of
+# its own, above each end of the south band, sized so that the top's cells at
+# the end of the flow fill 44% of the free area: run T25 ended at 433,905 um2,
+# 18% above the placed area that the bays under the channels were sized for.
+# The inner channels stay whole, since bays raised into them draw the lanes'
+# logic into the channel mouths (run T29p placed 34,000 um2 more than T28p).
+set final_area 434000.0
+set edge_bay_width [expr {$edge_channel_width - $edge_channel}]
+set edge_bay_height [snap_up [expr {($final_area / $utilization_target - $free_area) / (2 * $edge_bay_width)}] $row_height]
+set free_area [expr {$free_area + 2 * $edge_bay_width * $edge_bay_height}]
+utl::info FLW 16 [format "edge bays %.2f x %.2f um" $edge_bay_width $edge_bay_height]
 utl::info FLW 15 [format "bays %.2f um deep, %.2f um wide in all" $bay_depth $bay_width]
 utl::info FLW 11 [format "south band %.2f um, free area %.0f um2, %.1f%% planned for %.0f um2 of placed cells" \
   $south_band $free_area [expr {100 * $first_placed_area / $free_area}] $first_placed_area]
@@ -241,13 +255,18 @@ proc keep_out {x1 y1 x2 y2} {
 set core_left $core_margin_x
 set core_right [expr {$die_width - $core_margin_x}]
 set channel_bottom [expr {$sram_a_y - $sram_halo}]
-set channel_left $core_left
-for {set gap 0} {$gap < $gaps} {incr gap} {
-  set bbox [$sram_inst($gap,a) getBBox]
-  keep_out $channel_left $channel_bottom [expr {[$bbox xMin] / double($dbu)}] $pin_strip_y
-  set channel_left [expr {[$bbox xMax] / double($dbu)}]
+set edge_bay_top [expr {$channel_bottom + $edge_bay_height}]
+set west_column [expr {[[$sram_inst(0,a) getBBox] xMin] / double($dbu)}]
+keep_out $core_left $edge_bay_top [expr {$west_column - $edge_channel}] $pin_strip_y
+keep_out [expr {$west_column - $edge_channel}] $channel_bottom $west_column $pin_strip_y
+for {set gap 1} {$gap < $gaps} {incr gap} {
+  set left [expr {[[$sram_inst([expr {$gap - 1}],a) getBBox] xMax] / double($dbu)}]
+  set right [expr {[[$sram_inst($gap,a) getBBox] xMin] / double($dbu)}]
+  keep_out $left $channel_bottom $right $pin_strip_y
 }
-keep_out $channel_left $channel_bottom $core_right $pin_strip_y
+set east_column [expr {[[$sram_inst([expr {$gaps - 1}],a) getBBox] xMax] / double($dbu)}]
+keep_out $east_column $channel_bottom [expr {$east_column + $edge_channel}] $pin_strip_y
+keep_out [expr {$east_column + $edge_channel}] $edge_bay_top $core_right $pin_strip_y
 keep_out $core_left $pin_strip_y $core_right $core_top
 keep_out $core_left $pair_keep_out_y $core_right $foot_y
 

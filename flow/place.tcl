@@ -20,8 +20,17 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal met1-$top_routing_layer($level) -clock met3-$top_routing_layer($level)
 
 # GLOBAL PLACEMENT
+# Timing-driven placement repairs the netlist at two overflows and keeps both.
+# At the top the first, at 0.63, added 84,000 um2 to a placement that was far
+# from spread, and the second took 39,000 um2 out again only when the placer
+# got that far before a divergence revert (T26 against T27p). The top keeps
+# only the second, which placed T28p 13,000 um2 smaller than T26.
+set placement_options {}
+if {$level eq "mmtp"} {
+  lappend placement_options -keep_resize_below_overflow 0.3
+}
 buffer_ports -buffer_cell [lindex $port_buffer 0]
-global_placement -timing_driven -routability_driven -density $place_density($level)
+global_placement -timing_driven -routability_driven -density $place_density($level) {*}$placement_options
 
 # DESIGN REPAIR
 estimate_parasitics -placement

@@ -48,8 +48,9 @@ The tree itself adds 16,000 um2. The repair after it, which buffers long
 wires at 1,000 um and holds every net to half the slew limit and 70% of its
 capacitance limit, adds 33,000 um2, and the routing stage, with its
 repair at global route at margins of 50% and 30% and its hold repair,
-another 18,000. T25's final area, less the taps, lies about 21,000 um2
-above this routing row, which is the ECO's share. These margins were set to clear the slew misses of T10 (1,131 pins
+another 18,000. By the project's utilization script, T25's final area
+lies 15,611 um2 above T26's after routing (418,294 um2), which is about the
+ECO's share. These margins were set to clear the slew misses of T10 (1,131 pins
 over 1 ns); T25 signed off with its worst slew at 0.778 ns, so they are the
 next place to look, and no run has tried smaller ones yet.
 
@@ -93,17 +94,57 @@ The edge bays draw few cells: 7,061 um2 in T28p over 157,000 um2. The
 placer keeps the register file and the combiner in the south band, since
 their nets run along it.
 
+T28p at global route
+--------------------
+
+T28p was taken on through scan stitching, the tree and global route with
+its repair, at 8 threads beside the release run, reading G23's views as T26
+does. It was not detailed-routed.
+
+=====================================  ==============  ==============
+figure                                 T26             T28p
+=====================================  ==============  ==============
+setup after the tree                   +0.050 ns       +0.136 ns
+cells after the tree (own script)      394,418 um2     382,680 um2
+global route, setup before repair      -0.792 ns       -0.500 ns
+global route, hold before repair       -0.648 ns       -0.069 ns
+after repair, setup and hold           -0.019 ns, --   -0.036 ns, +0.051 ns
+overflow, usage                        0, 25.90%       0, 24.38%
+cells after the route stage's repair   418,294 um2     398,789 um2
+utilization there                      50.4%           40.4%
+=====================================  ==============  ==============
+
+T26's hold after repair was not reported separately (its route stage goes
+on to antennas and detailed routing), and its cell figure is after
+detailed routing. The ECO's 15,600 um2 on top of T28p's figure would put it
+near 414,000 um2, 42% of its free area.
+
+Adopted
+-------
+
+The edge bays and the placer setting (the latter at the top only, since the
+partition's placement is closed) are in the flow from this record on, and the
+specification's floorplan section gives the edge bays. The floorplan
+check now holds each edge channel to the 60 um corridor beside the SRAM
+column instead of its whole width. On a copy of T28p's power-grid database
+with the west corridor's blockage removed it failed, as it must::
+
+  FAIL  keep-outs: channel x 215.5-275.5 y 288.1-1387.2 only 21% kept out
+  check_floorplan mmtp: FAIL (1 failed)
+
+and it passes on T26's and T28p's own databases. T29p's floorplan fails it
+on every channel (93% kept out between the columns).
+
 Projection and what was not run
 -------------------------------
 
 If the final area grows from placement as in T25 (by 92,000 um2), T28p
 would end near 420,000 um2 (42.6%) and T29p near 455,000 um2 (46.1%), both
 inside 44% with 3 points. These are projections from placement, not
-measurements: no probe has been taken through the tree, routing and the
-ECO, and the first timing-driven pass and the divergence revert show that
-the placed area can move by 60,000 um2 with the same netlist.
+measurements. T28p was taken through the tree and global route (above),
+but no probe through detailed routing and the ECO, and the first
+timing-driven pass and the divergence revert show that the placed area can
+move by 60,000 um2 with the same netlist.
 
-T27p and T28p would also fail the floorplan check's channel rule, which
-wants each channel kept out over its whole width between the SRAM columns.
-Adopting the edge bays means deriving the channel widths in the
-specification (60 um at the edges) and checking those corridors instead.
+No build of the adopted flow has reached GDS or sign-off yet. The next
+``make signoff`` is the first.

@@ -174,6 +174,8 @@ T25   mmtp    ECO round 4, GDS   +0.226    0.000     +0.045     0         0     
 T25   mmtp    sign-off           +0.226    0.000     +0.045     0         0       426,632        Partition input ceilings (T25)
 T27p  mmtp    placement          -0.127    -1.043                                 405,632        Top utilization at placement (T27p to T29p)
 T28p  mmtp    placement          0.000     0.000                                  328,486        Top utilization at placement (T27p to T29p)
+T28p  mmtp    clock tree         +0.136    0.000     +0.050                       382,680        Top utilization at placement (T27p to T29p)
+T28p  mmtp    global route       -0.500    -6.847    -0.069     0                 382,680        Top utilization at placement (T27p to T29p)
 T29p  mmtp    placement          0.000     0.000                                  362,825        Top utilization at placement (T27p to T29p)
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
@@ -217,7 +219,8 @@ database taken through the top's ECO again with the partition input
 ceilings (commit 1e886d7), with G22 as its partition; its rows follow T23's
 convention. T27p to T29p are placement probes of release run 1.3's netlist
 with more free area (987,335 um2 for T27p and T28p, 986,733 um2 for T29p)
-and, from T28p on, the placer's first timing-driven repair kept virtual. F1 to F3 are floorplan trials of the top on the partition of
+and, from T28p on, the placer's first timing-driven repair kept virtual;
+T28p's global route row is before the repair that follows it. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 

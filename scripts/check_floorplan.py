@@ -13,8 +13,11 @@ PARTITION_CHANNEL_MAX_UM = 35.0
 CHAIN_MAX = 400
 
 # A channel counts as kept out when blockages or halos cover all but slivers
-# left by rounding to the site grid.
+# left by rounding to the site grid. Between the columns that is the whole
+# width. At the die edges it is the 60 um that the specification derives for
+# an edge channel, because the outer part beside copy A is placeable.
 CHANNEL_COVER_MIN = 0.98
+EDGE_CHANNEL_UM = 60.0
 
 # Partition pins fan out under the partition, so a keep-out must reach at
 # least this far below each partition's south edge.
@@ -149,6 +152,9 @@ def check_keep_outs(block, srams, partitions, report):
 
     columns = sorted(box(srams[(gap, "a")].getBBox()) for gap in range(4))
     edges = [core[0]] + [edge for column in columns for edge in (column[0], column[2])] + [core[2]]
+    edge_channel = round(EDGE_CHANNEL_UM * dbu)
+    edges[0] = max(edges[0], edges[1] - edge_channel)
+    edges[-1] = min(edges[-1], edges[-2] + edge_channel)
     channels = [(edges[index], south, edges[index + 1], north) for index in range(0, len(edges), 2)]
     strips = [(rect[0], rect[1] - round(PIN_STRIP_MIN_UM * dbu), rect[2], rect[1])
               for rect in (box(inst.getBBox()) for inst in partitions.values())]
