@@ -192,11 +192,20 @@ Both levels pass the sign-off command (G22 in release run 1.2, and T25, the
 top's ECO run again from release run 1.2's routed database with a ceiling
 at ss on each budgeted partition input), and flat timing of T25 with G22
 passes in both modes at both corners with every partition budget met. The
-block is not signed off, because one of the project's own checks fails and
-T25 does not come from one ``make signoff``:
+views in these notes are those of G22 and T25. The block is not signed
+off:
 
+* Release run 1.3 built the partition again (G23), and its ECO stopped on
+  an OpenROAD fault (RSZ-0074) in two rounds and left setup at -0.237 ns.
+  Its sign-off failed on that slack alone. The flow now repeats such a
+  repair by sizing alone, which passed sign-off on G23's last two rounds
+  (G24), but no release run has been built with it yet.
 * The top's cells take 52.3% of its free area against the 44% target with
-  3 points of tolerance (run T25). The pending list holds the figure.
+  3 points of tolerance (run T25). The flow now places part of each edge
+  channel (211.1 x 372.6 um beside copy A), which took the free area to
+  987,335 um2, and a probe of it reached 40.4% after the repair at global
+  route (run T28p). No final layout has been built with it yet.
+* T25 does not come from one ``make signoff``.
 * The gated capture registers are clocked up to 10.112 ns after the
   ``clk_core`` pin at ss, 2.5 ns after the top's mean. Sign-off and flat
   timing pass with them.

@@ -177,6 +177,13 @@ T28p  mmtp    placement          0.000     0.000                                
 T28p  mmtp    clock tree         +0.136    0.000     +0.050                       382,680        Top utilization at placement (T27p to T29p)
 T28p  mmtp    global route       -0.500    -6.847    -0.069     0                 382,680        Top utilization at placement (T27p to T29p)
 T29p  mmtp    placement          0.000     0.000                                  362,825        Top utilization at placement (T27p to T29p)
+G23   gapfit  global route       -1.532    -213.2    +0.033     0                                Release run 1.3
+G23   gapfit  ECO round 3, GDS   -0.237    -9.859    +0.052     0         0                      Release run 1.3
+G23   gapfit  sign-off           -0.237    -9.859    +0.052     0         0       407,400        Release run 1.3
+G24   gapfit  ECO round 3, GDS   +0.201    0.000     +0.049     0         0                      Release run 1.3
+G24   gapfit  sign-off           +0.201    0.000     +0.049     0         0       411,092        Release run 1.3
+T26   mmtp    clock tree         +0.050    0.000     +0.048                       394,418        Release run 1.3
+T26   mmtp    global route       -0.792    -19.99    -0.648     0                 394,418        Release run 1.3
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -219,8 +226,11 @@ database taken through the top's ECO again with the partition input
 ceilings (commit 1e886d7), with G22 as its partition; its rows follow T23's
 convention. T27p to T29p are placement probes of release run 1.3's netlist
 with more free area (987,335 um2 for T27p and T28p, 986,733 um2 for T29p)
-and, from T28p on, the placer's first timing-driven repair kept virtual;
-T28p's global route row is before the repair that follows it. F1 to F3 are floorplan trials of the top on the partition of
+and, from T28p on, the placer's first timing-driven repair kept virtual.
+T28p's global route row is before the repair that follows it. G23 and T26 are the fourth release run (commit
+a36aa6a) on a new machine. G24 is G23's first ECO round taken through the
+second and third again with the sizing retry of commit 3ecf95d. T26's areas
+are those of the utilization script. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 

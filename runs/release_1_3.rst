@@ -1,0 +1,96 @@
+Release run 1.3 (G23, T26)
+==========================
+
+``make signoff`` was started once as one command at commit a36aa6a (the flow
+of 1e886d7 with the partition input ceilings, and the release bars added to
+the sign-off steps), in a fresh clone with an empty build folder, every flow
+stage at 8 threads. The machine was a new one, so nothing was kept from
+earlier runs. CI, three placement probes of the top and the partition's ECO
+fix below ran beside it.
+
+The partition did not repeat G22. It left setup at -0.237 ns and failed its
+sign-off on slack alone. The top (T26) was built on G23's views.
+
+==========================  ==========  =====================================
+step                        time        result
+==========================  ==========  =====================================
+four-state reset            0:02        pass
+partition plan views        13:55
+top placement and scan      19:59
+partition to GDS, views     108:50      G23, setup -0.237 ns in the flow
+partition floorplan check   0:06        pass
+partition sign-off          26:05       SIGNOFF FAIL on slack
+partition, ``--release``    22:59       SIGNOFF FAIL on slack
+top to GDS                  running
+==========================  ==========  =====================================
+
+Partition (G23)
+---------------
+
+G23 repeats G22 up to its global route (-1.532 ns at ss). Its ECO then took
+a different course. The first round opened at -0.399 ns and its setup
+repair predicted +0.055 ns. The second round's setup repair stopped on
+RSZ-0074 before its first move, and so did the third round's, on the same
+net, which G22 met only in its third round::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_solver.u_divider.out_slope\[2\]$_DFF_P_/Q' and net 'report_slope\[2\]'
+    at grid (755550, 238050): found route to 1 pins, expected 5
+  eco: repair_timing stopped: RSZ-0074
+
+The rounds opened at -0.399, -0.292 and -0.249 ns, and the partition ended
+at -0.237 ns at ss, with hold met (+0.052 ns at ff). Its sign-off failed on
+that path alone::
+
+  SIGNOFF FAIL gapfit (not signed off): 27 passed; failed: slack;
+    not applicable: lock, frozen, macros, rebuilt, levels, faults
+  fail setup/func/ss_100C_1v60: -0.23733 ns (at least 0),
+    u_solver.u_divider.out_slope[2]$_DFF_P_/Q to u_residuals.size_q[25]$_DFF_P_/D;
+    99 of 7659 endpoints miss, by 9.859 ns in all
+
+Every other check passed, the record check included: cell area 407,400 um2,
+36.42 mW, hold +0.052 ns. The cause is the stop, not the design: G22, with
+the same synthesized cell count (51,902) and the same slack after the tree
+(+0.410 ns) and at global route (-1.532 ns), closed at +0.003 ns. The
+machine is new, and the route that reaches one of the net's five pins
+comes from OpenROAD's global router.
+
+ECO fix (G24)
+-------------
+
+The resizer builds a buffered tree from the global route for every
+buffering and buffer-removal move at a driver, also with the driver's net
+set dont_touch, which was tried first and stopped again on the same net. A
+setup repair that stops on RSZ-0074 now runs again at once with buffering,
+buffer removal and cloning skipped, so that it repairs by sizing
+(flow/eco.tcl). G24 is G23's first ECO round taken through the second and
+third rounds again with this change, at 8 threads beside the release run:
+
+::
+
+  eco: repair_timing stopped on RSZ-0074 at report_slope\[2\], and runs again by sizing alone
+
+The second round then resized 410 cells for a predicted +0.075 ns and
+routed 1,076 nets again. The third round opened at -0.045 ns (G23: -0.249)
+and, sizing only as before, ran without a stop:
+
+=================  ==========  ==========
+round opening      G23 (ns)    G24 (ns)
+=================  ==========  ==========
+round 2            -0.292      -0.292
+round 3            -0.249      -0.045
+final, flow        -0.237      +0.201
+=================  ==========  ==========
+
+The sign-off command's timing checks on G24's final layout agree::
+
+  PASS  slack        42 of 42 items passed
+  figures: period_ns=12.475 setup_slack_ns=0.20148 hold_slack_ns=0.048862
+
+G24 is not a release run: its first ECO round and everything before it are
+G23's, and the top of release run 1.3 reads G23's views.
+
+What was not run
+----------------
+
+The top was still running when this record was written.

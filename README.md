@@ -9,40 +9,44 @@ a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
 ![Top level of run T25](runs/pictures/mmtp_final.png)
 
-This is release 1.2, with the top's ECO run again since. Both levels pass
-the sign-off command and every one of the project's own checks passes
-except the top's utilization, so the design is **not signed off**. The RTL
-is frozen at commit 7146c5f.
+The design is **not signed off**. The RTL is frozen at commit 7146c5f.
 
-Release run 1.2 (record "Release run 1.2") is `make signoff` from an empty
-build folder at commit 53bab18, taken up again in the same build folder at
-commit 69a5b92 after its first part had been stopped in the top's sign-off.
-It gave SIGNOFF PASS for the partition (G22) and the top (T23), also with
-`--release`, but flat timing failed on the partition's `cal_*` budget at
-three instances. Run T25 (record "Partition input ceilings (T25)") took
-T23's routed database through the top's ECO again at commit 1e886d7, where
-each budgeted partition input has a ceiling at ss, with G22 as its
-partition. T25 gives SIGNOFF PASS, also with `--release`, flat timing passes in both modes at both
-corners with every budget met at every instance, and scan shift, the
-floorplan and chain checks, the clock groups and the hand-off pass. T25 is
-not one `make signoff` run, and the top's cells take 52.3% of its free area
-against 44% (3 points allowed).
+Release run 1.3 (record "Release run 1.3") is `make signoff` from an empty
+build folder at commit a36aa6a, on a new machine. Its partition (G23) did
+not repeat G22: the ECO's setup repair stopped twice on OpenROAD's RSZ-0074
+and left setup at -0.237 ns, so the partition's sign-off failed on slack
+alone. The top (T26) was built on G23's views and was in its ECO rounds when this was written. The flow now repeats a setup repair stopped on RSZ-0074
+by sizing alone; G23's last two ECO rounds run again that way (G24) give
+SIGNOFF PASS at +0.201 ns, and no `make signoff` has run with it yet.
+
+The last sign-offs that passed at both levels are G22 (release run 1.2)
+and T25, the top's ECO run again from release run 1.2's routed database
+with a ceiling at ss on each budgeted partition input (record "Partition
+input ceilings (T25)"). Flat timing of T25 with G22 passes in both modes at
+both corners with every budget met, but T25 is not one `make signoff` run,
+and its cells take 52.3% of the top's free area against 44% (3 points
+allowed). The flow now gives the top edge bays in the outer part of its
+edge channels and keeps only the placer's second timing-driven repair,
+which took a probe (T28p, record "Top utilization at placement (T27p to
+T29p)") to 40.4% after the repair at global route, against 50.4% for T26.
 
 ## Targets and results
 
-Partition figures come from release run 1.2 (G22 and its sign-off); top
-figures from T25 and its sign-off, and flat timing from T25 with G22.
+The table gives the last figures that passed sign-off at both levels:
+partition figures from release run 1.2 (G22 and its sign-off), top figures
+from T25 and its sign-off, and flat timing from T25 with G22. Release run
+1.3's figures are in its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.226 ns, both in sign-off | G22, T25 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.226 ns, both in sign-off; release run 1.3: gapfit -0.237 ns (G23), +0.201 ns with the ECO's sizing retry (G24) | G22, T25; G23, G24 |
 | hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.051 ns (ff), +0.079 ns (tt), +0.096 ns (ss); mmtp +0.045 ns (ff), +0.098 ns (tt), +0.238 ns (ss) | G22, T25 |
 | flat timing, both levels | the targets at every instance | passes: func ss setup +0.003 ns, hold +0.238 ns; func ff setup +4.188 ns, hold +0.045 ns; shift ss +8.671 / +0.264 ns, shift ff +11.834 / +0.045 ns | G22 with T25 |
 | partition port budgets | derived in the specification | pass at every instance: `cal_*` latest 9.757 ns (u_gapfit2) against 10.229 ns at ss, earliest 0.221 ns against the 0.2 ns floor at ff; `cfg_*`, `rst_core_n`, `fit_*` and the scan lanes pass | G22 with T25 |
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 51.0% at the final placement (sign-off's figure) | G22 |
-| top utilization | 44% | 52.3% (433,905 um2 of cells over 830,125 um2) at the final placement, against 44% with 3 points of tolerance; 41.2% at placement | T25 |
+| top utilization | 44% | 52.3% (433,905 um2 of cells over 830,125 um2) at the final placement, against 44% with 3 points of tolerance; 41.2% at placement. With the edge bays now in the flow: 40.4% after the repair at global route (398,789 um2 over 987,335 um2), not yet built further | T25, T28p |
 | channels between partitions | at most 35 um | 10.12 um | T25 |
 | die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T25, G22 |
 | scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G22, T25 |
@@ -122,32 +126,42 @@ link to a cache folder, and a fresh checkout starts empty.
 ## Open items
 
 Every known miss stands in signoff/pending, with its figure and run. The
-records "Release run 1.2" and "Partition input ceilings (T25)" give the
-causes:
+records "Release run 1.3", "Top utilization at placement (T27p to T29p)"
+and "Partition input ceilings (T25)" give the causes:
 
+* The partition of release run 1.3 (G23) misses setup by 0.237 ns, because
+  OpenROAD's resizer stopped on RSZ-0074 (a global route that reaches one of
+  a net's five pins) in its second and third ECO rounds. The flow now runs
+  such a setup repair again by sizing alone, which gave +0.201 ns and SIGNOFF
+  PASS on G23's last two rounds (G24). Until a `make signoff` runs with it,
+  the top's levels check and flat timing cannot pass on the release run.
 * The top's cells take 52.3% of the free area against 44% with 3 points of
-  tolerance (T25), 41.2% at placement. The tree, the pre-route margins, hold
-  repair and the ECO add 18% to the placed area. Three attempts are
-  recorded: the free-area sizing of T7 and T8, downsizing on T23's
-  placement, which took off about one point while breaking slew and
-  capacitance limits, and raising the bays 106 um into the SRAM channels
-  (T24p), which made global placement diverge. None of them is in the flow.
+  tolerance (T25). The tree, the pre-route margins, hold repair and the ECO
+  add 27% to the placed area. Four attempts are recorded: the free-area
+  sizing of T7 and T8, downsizing on T23's placement, bays raised into the
+  SRAM channels (T24p, whose placement diverged, and T29p), and the edge
+  bays with only the placer's second timing-driven repair kept (T28p: 40.4%
+  after the repair at global route). The last is in the flow and has not
+  yet been built to the final layout.
 * T25's figures do not come from one `make signoff`: the top's ECO ran
-  again from T23's routed database with G22 as its partition. The next
-  release run rebuilds both levels with the ceilings.
+  again from T23's routed database with G22 as its partition.
 * The gated capture registers are clocked up to 10.112 ns at ss against a
   mean of 7.617 ns for the top's registers, because the ECO's repair of slow
   nets inside the tree deepens their subtrees. Sign-off and flat timing
   pass with them.
 * The floors and the ceilings at the partition inputs are computed at one
   corner each (ff and ss). Flat timing checks both at both corners.
-* OpenROAD's resizer stops on RSZ-0074 (a global route that misses a pin) in
-  some ECO rounds at both levels, and crashed on routed layouts without a
-  fresh global route. Each ECO round starts with a global route of the
-  whole layout, a setup repair stopped on RSZ-0074 runs again by sizing
-  alone, and any other stop is logged while the round goes on.
-* `make signoff` takes about six hours from an empty build folder (partition
-  110 minutes, top 180 minutes after it, top sign-off about an hour).
+* OpenROAD's resizer crashed on routed layouts without a fresh global
+  route, so each ECO round starts with a global route of the whole layout.
+  Stops other than a setup repair's on RSZ-0074 are logged while the round
+  goes on.
+* G23 and G22 have the same cell count and the same slack at every stage up
+  to global route, and parted in the ECO on a new machine, so a rebuild
+  does not always repeat a closed run.
+* `make signoff` takes more than six hours from an empty build folder
+  (release run 1.3: partition 109 minutes, top more than 3 hours after it, top
+  sign-off about an hour), longer than a working session, so release runs
+  1.2 and 1.3 did not finish in one.
 
 ## Documents
 
