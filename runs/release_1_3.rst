@@ -9,7 +9,9 @@ earlier runs. CI, three placement probes of the top and the partition's ECO
 fix below ran beside it.
 
 The partition did not repeat G22. It left setup at -0.237 ns and failed its
-sign-off on slack alone. The top (T26) was built on G23's views.
+sign-off on slack alone. The top (T26) was built on G23's views, reached
+GDS and passed every one of the project's checks that could run, apart
+from utilization. Its sign-off had no verdict when the run had to stop.
 
 ==========================  ==========  =====================================
 step                        time        result
@@ -21,7 +23,15 @@ partition to GDS, views     108:50      G23, setup -0.237 ns in the flow
 partition floorplan check   0:06        pass
 partition sign-off          26:05       SIGNOFF FAIL on slack
 partition, ``--release``    22:59       SIGNOFF FAIL on slack
-top to GDS                  running
+top to GDS, views           182:19      T26, setup +0.038 ns, hold +0.052 ns
+top floorplan check         0:16        pass, utilization open (52.2%)
+scan shift, partition       1:31        pass
+scan shift, top             12:49       pass, 76 chains
+clock groups                2:33        pass
+hand-off                    3:49        pass, top GDS check 19 passed
+top sign-off                no verdict  still running at the landing
+top, ``--release``          no verdict  still running at the landing
+flat timing                 not run     waits for both sign-offs
 ==========================  ==========  =====================================
 
 Partition (G23)
@@ -90,7 +100,51 @@ The sign-off command's timing checks on G24's final layout agree::
 G24 is not a release run: its first ECO round and everything before it are
 G23's, and the top of release run 1.3 reads G23's views.
 
+Top (T26)
+---------
+
+T26 reads G23's views. Its tree and global route come within 8 ps of T23's
+(tree +0.050 and +0.048 ns as in T23, global route -0.792 ns against
+-0.800 ns), and its ECO rounds ran with the partition input ceilings of commit 1e886d7, as
+T25's did:
+
+=================  ==========  ==========  ===========  ===========
+stage              T25 setup   T26 setup   T25 hold     T26 hold
+=================  ==========  ==========  ===========  ===========
+ECO round 1        -0.114      -0.325      -0.151       -0.098
+ECO round 2        -0.205      -0.032      -0.118       -0.125
+ECO round 3        +0.227      +0.041      -0.083       -0.138
+ECO round 4, GDS   +0.226      +0.038      +0.045       +0.052
+=================  ==========  ==========  ===========  ===========
+
+The rows follow T25's convention (each round's figures from the next
+round's opening report, the last from the flow's final report at each
+corner). T26's first round opened at -0.125 ns and -0.335 ns of hold. The
+floors held 166 partition inputs in the first round (earliest -0.065 ns at
+ff) and none after it (earliest 0.335 ns in the last round), and the latest
+budgeted arrival in the ECO's measure was 10.560, 9.758, 9.954 and 10.016
+ns at the openings of the four rounds, against the 10.229 ns budget. The
+second round's setup repair stopped on RSZ-0074 as in T23 and T25; that
+flow did not yet have the sizing retry. At GDS the flow's own timing gives
+setup +0.038 ns at ss and hold +0.052 ns at ff, +0.099 ns at tt and +0.255
+ns at ss. The top's cells take 433,556 um2, 52.2% of its free area.
+
+Scan shift through all 76 chains of the final netlist passed, and the
+floorplan check passed apart from utilization. The clock groups at ss:
+top registers mean 7.616 ns (skew 1.259 ns), gated registers mean 8.469 ns
+up to 9.881 ns (T25: 10.112 ns), SRAM clock pins mean 7.849 ns, and the
+partition's registers 7.687 ns with its 3.202 ns of internal insertion.
+
+``make handoff`` with the top GDS check passed too (19 passed, 0 failed).
+
 What was not run
 ----------------
 
-The top was still running when this record was written.
+The top's sign-off and its ``--release`` run started 182 minutes after the
+partition and had no verdict when this record was written, six hours into
+the session, so they were stopped with it. By then the top's sign-off had
+passed every group it had finished, slack (45 of 45 items), electrical,
+clocks and sdc among them, and was still running the DRC and LVS decks. Flat timing waits for both sign-offs and did not run.
+The top's figures above are the flow's own, not sign-off's. With G23 failing
+its own sign-off, the top's levels check could not have passed, and flat
+timing would have failed on G23's -0.237 ns path.

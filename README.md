@@ -15,9 +15,14 @@ Release run 1.3 (record "Release run 1.3") is `make signoff` from an empty
 build folder at commit a36aa6a, on a new machine. Its partition (G23) did
 not repeat G22: the ECO's setup repair stopped twice on OpenROAD's RSZ-0074
 and left setup at -0.237 ns, so the partition's sign-off failed on slack
-alone. The top (T26) was built on G23's views and was in its ECO rounds when this was written. The flow now repeats a setup repair stopped on RSZ-0074
-by sizing alone; G23's last two ECO rounds run again that way (G24) give
-SIGNOFF PASS at +0.201 ns, and no `make signoff` has run with it yet.
+alone. The top (T26), built on G23's views, reached GDS in 182 minutes
+with setup +0.038 ns and hold +0.052 ns in the flow's own timing. Its
+floorplan check, scan shift, clock groups and hand-off passed apart from
+utilization (52.2%), but its sign-off had given no verdict when the run had
+to stop, six hours into the session. The flow now repeats a setup repair
+stopped on RSZ-0074 by sizing alone. G23's last two ECO rounds, run again
+that way (G24), give SIGNOFF PASS at +0.201 ns, and no `make signoff` has
+run with it yet.
 
 The last sign-offs that passed at both levels are G22 (release run 1.2)
 and T25, the top's ECO run again from release run 1.2's routed database
@@ -39,7 +44,7 @@ from T25 and its sign-off, and flat timing from T25 with G22. Release run
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.226 ns, both in sign-off; release run 1.3: gapfit -0.237 ns (G23), +0.201 ns with the ECO's sizing retry (G24) | G22, T25; G23, G24 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.226 ns, both in sign-off; release run 1.3: gapfit -0.237 ns (G23), +0.201 ns with the ECO's sizing retry (G24), mmtp +0.038 ns in the flow (T26, no sign-off verdict) | G22, T25; G23, G24, T26 |
 | hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.051 ns (ff), +0.079 ns (tt), +0.096 ns (ss); mmtp +0.045 ns (ff), +0.098 ns (tt), +0.238 ns (ss) | G22, T25 |
 | flat timing, both levels | the targets at every instance | passes: func ss setup +0.003 ns, hold +0.238 ns; func ff setup +4.188 ns, hold +0.045 ns; shift ss +8.671 / +0.264 ns, shift ff +11.834 / +0.045 ns | G22 with T25 |
 | partition port budgets | derived in the specification | pass at every instance: `cal_*` latest 9.757 ns (u_gapfit2) against 10.229 ns at ss, earliest 0.221 ns against the 0.2 ns floor at ff; `cfg_*`, `rst_core_n`, `fit_*` and the scan lanes pass | G22 with T25 |
@@ -159,7 +164,7 @@ and "Partition input ceilings (T25)" give the causes:
   to global route, and parted in the ECO on a new machine, so a rebuild
   does not always repeat a closed run.
 * `make signoff` takes more than six hours from an empty build folder
-  (release run 1.3: partition 109 minutes, top more than 3 hours after it, top
+  (release run 1.3: partition 109 minutes, top 182 minutes after it, top
   sign-off about an hour), longer than a working session, so release runs
   1.2 and 1.3 did not finish in one.
 
