@@ -184,6 +184,10 @@ G24   gapfit  ECO round 3, GDS   +0.201    0.000     +0.049     0         0     
 G24   gapfit  sign-off           +0.201    0.000     +0.049     0         0       411,092        Release run 1.3
 T26   mmtp    clock tree         +0.050    0.000     +0.048                       394,418        Release run 1.3
 T26   mmtp    global route       -0.792    -19.99    -0.648     0                 394,418        Release run 1.3
+T26   mmtp    ECO round 1        -0.325    -1.245    -0.098     0         0                      Release run 1.3
+T26   mmtp    ECO round 2        -0.032    -0.032    -0.125     0         0                      Release run 1.3
+T26   mmtp    ECO round 3        +0.041    0.000     -0.138     0         0                      Release run 1.3
+T26   mmtp    ECO round 4, GDS   +0.038    0.000     +0.052     0         0       433,556        Release run 1.3
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -230,7 +234,7 @@ and, from T28p on, the placer's first timing-driven repair kept virtual.
 T28p's global route row is before the repair that follows it. G23 and T26 are the fourth release run (commit
 a36aa6a) on a new machine. G24 is G23's first ECO round taken through the
 second and third again with the sizing retry of commit 3ecf95d. T26's areas
-are those of the utilization script. F1 to F3 are floorplan trials of the top on the partition of
+are those of the utilization script, and its ECO rows follow T23's convention. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 
