@@ -203,8 +203,8 @@ off:
 * The top's cells take 52.3% of its free area against the 44% target with
   3 points of tolerance (run T25). The flow now places part of each edge
   channel (211.1 x 372.6 um beside copy A), which took the free area to
-  987,335 um2, and a probe of it reached 40.4% after the repair at global
-  route (run T28p). No final layout has been built with it yet.
+  987,335 um2, and a probe of it reached 40.8% after detailed routing (run
+  T28p). No final layout has been built with it yet.
 * T25 does not come from one ``make signoff``.
 * The gated capture registers are clocked up to 10.112 ns after the
   ``clk_core`` pin at ss, 2.5 ns after the top's mean. Sign-off and flat

@@ -99,7 +99,7 @@ T28p at global route
 
 T28p was taken on through scan stitching, the tree and global route with
 its repair, at 8 threads beside the release run, reading G23's views as T26
-does. It was not detailed-routed.
+does.
 
 =====================================  ==============  ==============
 figure                                 T26             T28p
@@ -113,6 +113,12 @@ overflow, usage                        0, 25.90%       0, 24.38%
 cells after the route stage's repair   418,294 um2     398,789 um2
 utilization there                      50.4%           40.4%
 =====================================  ==============  ==============
+
+The whole routing stage was then run on T28p as well, again beside the
+release run: detailed routing ended with no violation, and the cells took
+403,183 um2, 40.8% of the free area (T26 after the same stage: 418,294 um2,
+50.4%). Its setup after the repair at global route was -0.002 ns (T26:
+-0.019 ns). The routed layout was not extracted or timed.
 
 T26's hold after repair was not reported separately (its route stage goes
 on to antennas and detailed routing), and its cell figure is after
@@ -141,8 +147,8 @@ Projection and what was not run
 If the final area grows from placement as in T25 (by 92,000 um2), T28p
 would end near 420,000 um2 (42.6%) and T29p near 455,000 um2 (46.1%), both
 inside 44% with 3 points. These are projections from placement, not
-measurements. T28p was taken through the tree and global route (above),
-but no probe through detailed routing and the ECO, and the first
+measurements. T28p was taken through the tree and routing (above), but
+not through the ECO, and the first
 timing-driven pass and the divergence revert show that the placed area can
 move by 60,000 um2 with the same netlist.
 

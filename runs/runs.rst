@@ -176,6 +176,7 @@ T27p  mmtp    placement          -0.127    -1.043                               
 T28p  mmtp    placement          0.000     0.000                                  328,486        Top utilization at placement (T27p to T29p)
 T28p  mmtp    clock tree         +0.136    0.000     +0.050                       382,680        Top utilization at placement (T27p to T29p)
 T28p  mmtp    global route       -0.500    -6.847    -0.069     0                 382,680        Top utilization at placement (T27p to T29p)
+T28p  mmtp    detailed route                                    0         0       403,183        Top utilization at placement (T27p to T29p)
 T29p  mmtp    placement          0.000     0.000                                  362,825        Top utilization at placement (T27p to T29p)
 G23   gapfit  global route       -1.532    -213.2    +0.033     0                                Release run 1.3
 G23   gapfit  ECO round 3, GDS   -0.237    -9.859    +0.052     0         0                      Release run 1.3
@@ -231,7 +232,7 @@ ceilings (commit 1e886d7), with G22 as its partition; its rows follow T23's
 convention. T27p to T29p are placement probes of release run 1.3's netlist
 with more free area (987,335 um2 for T27p and T28p, 986,733 um2 for T29p)
 and, from T28p on, the placer's first timing-driven repair kept virtual.
-T28p's global route row is before the repair that follows it. G23 and T26 are the fourth release run (commit
+T28p's global route row is before the repair that follows it, and its detailed route was not timed. G23 and T26 are the fourth release run (commit
 a36aa6a) on a new machine. G24 is G23's first ECO round taken through the
 second and third again with the sizing retry of commit 3ecf95d. T26's areas
 are those of the utilization script, and its ECO rows follow T23's convention. F1 to F3 are floorplan trials of the top on the partition of

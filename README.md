@@ -33,7 +33,7 @@ and its cells take 52.3% of the top's free area against 44% (3 points
 allowed). The flow now gives the top edge bays in the outer part of its
 edge channels and keeps only the placer's second timing-driven repair,
 which took a probe (T28p, record "Top utilization at placement (T27p to
-T29p)") to 40.4% after the repair at global route, against 50.4% for T26.
+T29p)") to 40.8% after detailed routing, against 50.4% for T26.
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ from T25 and its sign-off, and flat timing from T25 with G22. Release run
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 51.0% at the final placement (sign-off's figure) | G22 |
-| top utilization | 44% | 52.3% (433,905 um2 of cells over 830,125 um2) at the final placement, against 44% with 3 points of tolerance; 41.2% at placement. With the edge bays now in the flow: 40.4% after the repair at global route (398,789 um2 over 987,335 um2), not yet built further | T25, T28p |
+| top utilization | 44% | 52.3% (433,905 um2 of cells over 830,125 um2) at the final placement, against 44% with 3 points of tolerance; 41.2% at placement. With the edge bays now in the flow: 40.8% after detailed routing (403,183 um2 over 987,335 um2), not yet through the ECO | T25, T28p |
 | channels between partitions | at most 35 um | 10.12 um | T25 |
 | die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T25, G22 |
 | scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G22, T25 |
@@ -145,9 +145,9 @@ and "Partition input ceilings (T25)" give the causes:
   add 27% to the placed area. Four attempts are recorded: the free-area
   sizing of T7 and T8, downsizing on T23's placement, bays raised into the
   SRAM channels (T24p, whose placement diverged, and T29p), and the edge
-  bays with only the placer's second timing-driven repair kept (T28p: 40.4%
-  after the repair at global route). The last is in the flow and has not
-  yet been built to the final layout.
+  bays with only the placer's second timing-driven repair kept (T28p: 40.8%
+  after detailed routing, with no violation). The last is in the flow and
+  has not yet been built to the final layout.
 * T25's figures do not come from one `make signoff`: the top's ECO ran
   again from T23's routed database with G22 as its partition.
 * The gated capture registers are clocked up to 10.112 ns at ss against a
