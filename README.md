@@ -90,8 +90,9 @@ The steps run side by side (scripts/ci.sh), each with its log in
 build/ci/logs. The run ends with a table of the steps and their times and a
 line `ci: N passed, N failed`. From an empty build folder with an empty
 HOME it took 14 minutes 41 seconds for commit 905ab28 on an otherwise idle
-machine, and 17 minutes 53 seconds for commit 1c1f999 beside a sign-off run
-at 8 threads (14 passed, 0 failed, both times). The partition's placement is the
+machine, 17 minutes 53 seconds for commit 1c1f999 beside a sign-off run at
+8 threads, and 19 minutes 45 seconds for commit 7fdfa3b beside the top's
+sign-off in release run 1.3 (14 passed, 0 failed, each time). The partition's placement is the
 longest step.
 
 ## Tools
