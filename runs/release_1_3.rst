@@ -29,8 +29,8 @@ scan shift, partition       1:31        pass
 scan shift, top             12:49       pass, 76 chains
 clock groups                2:33        pass
 hand-off                    3:49        pass, top GDS check 19 passed
-top sign-off                no verdict  still running at the landing
-top, ``--release``          no verdict  still running at the landing
+top sign-off                no verdict  DRC still running, clocks failed
+top, ``--release``          no verdict  DRC still running, clocks failed
 flat timing                 not run     waits for both sign-offs
 ==========================  ==========  =====================================
 
@@ -143,8 +143,22 @@ What was not run
 The top's sign-off and its ``--release`` run started 182 minutes after the
 partition and had no verdict when this record was written, six hours into
 the session, so they were stopped with it. By then the top's sign-off had
-passed every group it had finished, slack (45 of 45 items), electrical,
-clocks and sdc among them, and was still running the DRC and LVS decks. Flat timing waits for both sign-offs and did not run.
+finished every group but DRC. Each of them passed apart from clocks, among
+them slack (45 of 45 items), electrical, sdc and LVS. An earlier version of
+this record listed clocks among the passes, which the log does not bear
+out. Both runs failed the clock slew at the typical corner on one leaf::
+
+  FAIL  clocks       14 of 16 items passed, 942 s
+    fail slew/func/tt_025C_1v80: 151.45 ps (at most 150),
+      u_combiner.readback_valid[0]$_DFF_PN0_/CLK; 11 of 3885 pins over
+
+The leaf is a clkbuf_16 whose 13 other loads lie within 55 um of it, and
+whose fourteenth is a clkbuf_8 450 um north, placed at its own group's
+centroid by an earlier split. The ECO's leaf check saw this one leaf past
+its 140 ps in rounds 2 to 4, but its splits move only registers near the
+leaf, so none added a buffer. The ECO now gives such far buffers a
+clkbuf_16 of their own beside the leaf (record "Release run 1.4").
+Flat timing waits for both sign-offs and did not run.
 The top's figures above are the flow's own, not sign-off's. With G23 failing
 its own sign-off, the top's levels check could not have passed, and flat
 timing would have failed on G23's -0.237 ns path.
