@@ -638,6 +638,31 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0 
     if {$added == 0} {
       set added [split_far_loads $net [expr {$near / 2}] sky130_fd_sc_hd__clkbuf_4]
     }
+
+    # A leaf with every register near it can still be slow from the wire to
+    # a split buffer far away, which an earlier split put at the centroid of
+    # its own group. In T26 a clkbuf_16 leaf drove 13 loads within 55 um and
+    # a clkbuf_8 450 um north, and its 11 registers came to 151.45 ps at tt
+    # in sign-off. Such buffers are moved to a clkbuf_16 of their own beside
+    # the leaf, which takes that wire off the leaf's registers.
+    if {$added == 0} {
+      lassign [[tree_net_driver $net] getAvgXY] found driver_x driver_y
+      set far_buffers {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match clock_split_buffer_* [[$iterm getInst] getName]]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $near} {
+          lappend far_buffers $iterm
+        }
+      }
+      if {[llength $far_buffers] > 0} {
+        new_clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $net $far_buffers $driver_x $driver_y
+        puts "eco: [llength $far_buffers] far split buffers of $name moved to a buffer of their own"
+        incr added
+      }
+    }
     incr split_count $added
   }
   puts "eco: $split_count clock buffers added to split slow leaves"
