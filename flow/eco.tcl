@@ -644,8 +644,12 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0 
     # its own group. In T26 a clkbuf_16 leaf drove 13 loads within 55 um and
     # a clkbuf_8 450 um north, and its 11 registers came to 151.45 ps at tt
     # in sign-off. Such buffers are moved to a clkbuf_16 of their own beside
-    # the leaf, which takes that wire off the leaf's registers.
-    if {$added == 0} {
+    # the leaf, which takes that wire off the leaf's registers. This is done
+    # at the top alone: in the partition's last round of release run 1.4
+    # (G25) the move put a buffer ahead of far groups of the divider's gated
+    # result clock, clocked out_slope[4] at 4.987 ns instead of 4.078 ns at
+    # ss, and took setup from G24's +0.201 to -0.156 ns.
+    if {$added == 0 && $level eq "mmtp"} {
       lassign [[tree_net_driver $net] getAvgXY] found driver_x driver_y
       set far_buffers {}
       foreach iterm [$net getITerms] {
