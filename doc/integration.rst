@@ -195,16 +195,21 @@ passes in both modes at both corners with every partition budget met. The
 views in these notes are those of G22 and T25. The block is not signed
 off:
 
-* Release run 1.3 built the partition again (G23), and its ECO stopped on
-  an OpenROAD fault (RSZ-0074) in two rounds and left setup at -0.237 ns.
-  Its sign-off failed on that slack alone. The flow now repeats such a
-  repair by sizing alone, which passed sign-off on G23's last two rounds
-  (G24), but no release run has been built with it yet.
+* Release run 1.4 built the partition again (G25) and failed its sign-off
+  on slack alone, at -0.156 ns, because a clock-leaf repair meant for the
+  top acted in the partition's last ECO round. The repair now runs at the
+  top alone. G25's last round run again that way (G26) equals G24, which
+  passed sign-off in release run 1.3, but no release run has been built
+  with the change yet.
 * The top's cells take 52.3% of its free area against the 44% target with
-  3 points of tolerance (run T25). The flow now places part of each edge
+  3 points of tolerance in T25. The flow now places part of each edge
   channel (211.1 x 372.6 um beside copy A), which took the free area to
-  987,335 um2, and a probe of it reached 40.8% after detailed routing (run
-  T28p). No final layout has been built with it yet.
+  987,335 um2, and release run 1.4's top (T31) was at 42.2% after its first
+  ECO round. No final layout has been built with it yet.
+* Release run 1.3's top failed the clock slew at tt on one leaf (151.45 ps
+  against 150 ps). The ECO now mends that leaf, which a probe on that
+  layout (T30p) took to 135.9 ps, but no release run has reached sign-off
+  with it.
 * T25 does not come from one ``make signoff``.
 * The gated capture registers are clocked up to 10.112 ns after the
   ``clk_core`` pin at ss, 2.5 ns after the top's mean. Sign-off and flat

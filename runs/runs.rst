@@ -189,6 +189,14 @@ T26   mmtp    ECO round 1        -0.325    -1.245    -0.098     0         0     
 T26   mmtp    ECO round 2        -0.032    -0.032    -0.125     0         0                      Release run 1.3
 T26   mmtp    ECO round 3        +0.041    0.000     -0.138     0         0                      Release run 1.3
 T26   mmtp    ECO round 4, GDS   +0.038    0.000     +0.052     0         0       433,556        Release run 1.3
+T30p  mmtp    ECO round 5        +0.038    0.000     +0.001     0         0                      Release run 1.4
+G25   gapfit  ECO round 3, GDS   -0.156    -2.922    +0.005     0         0                      Release run 1.4
+G25   gapfit  sign-off           -0.156    -2.922    +0.005     0         0       411,140        Release run 1.4
+G26   gapfit  ECO round 3        +0.201    0.000     +0.049     0         0                      Release run 1.4
+T31   mmtp    clock tree         +0.136    0.000     +0.050                       382,647        Release run 1.4
+T31   mmtp    global route       -0.461    -3.321    -0.080     0                 382,647        Release run 1.4
+T31   mmtp    detailed route     +0.122    0.000     -0.114     0         0       403,125        Release run 1.4
+T31   mmtp    ECO round 1        -0.090    -0.099    -0.080     0         0       416,962        Release run 1.4
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -235,7 +243,13 @@ and, from T28p on, the placer's first timing-driven repair kept virtual.
 T28p's global route row is before the repair that follows it, and its detailed route was not timed. G23 and T26 are the fourth release run (commit
 a36aa6a) on a new machine. G24 is G23's first ECO round taken through the
 second and third again with the sizing retry of commit 3ecf95d. T26's areas
-are those of the utilization script, and its ECO rows follow T23's convention. F1 to F3 are floorplan trials of the top on the partition of
+are those of the utilization script, and its ECO rows follow T23's convention.
+T30p is one more ECO round on T26's final database with the far split buffer
+move of commit 4ea957d, and its row is sign-off's slack group. G25 and T31 are
+the fifth release run (commit 4ea957d). G26 is G25's third ECO round run
+again with commit c0c7adc, and its layout equals G24's. T31's global route
+row is before the repair that follows it, its ECO rows follow T23's
+convention, and its areas are those of the utilization script. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 
@@ -249,3 +263,5 @@ Pictures
 * runs/pictures/mmtp_route.png (run T7), the top after detailed routing
 * runs/pictures/gapfit_final.png (run G22, release run 1.2) and
   mmtp_final.png (run T25), the final layouts
+* runs/pictures/mmtp_t31_route.png (run T31, release run 1.4), the top with
+  the edge bays after detailed routing

@@ -11,18 +11,19 @@ a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
 The design is **not signed off**. The RTL is frozen at commit 7146c5f.
 
-Release run 1.3 (record "Release run 1.3") is `make signoff` from an empty
-build folder at commit a36aa6a, on a new machine. Its partition (G23) did
-not repeat G22: the ECO's setup repair stopped twice on OpenROAD's RSZ-0074
-and left setup at -0.237 ns, so the partition's sign-off failed on slack
-alone. The top (T26), built on G23's views, reached GDS in 182 minutes
-with setup +0.038 ns and hold +0.052 ns in the flow's own timing. Its
-floorplan check, scan shift, clock groups and hand-off passed apart from
-utilization (52.2%), but its sign-off had given no verdict when the run had
-to stop, six hours into the session. The flow now repeats a setup repair
-stopped on RSZ-0074 by sizing alone. G23's last two ECO rounds, run again
-that way (G24), give SIGNOFF PASS at +0.201 ns, and no `make signoff` has
-run with it yet.
+Release run 1.4 (record "Release run 1.4") is `make signoff` from an
+empty build folder at commit 4ea957d. Its partition (G25) failed sign-off
+on slack alone, at -0.156 ns. A clock-leaf repair that the commit added for
+the top also acted in the partition's last ECO round and clocked the
+divider's result registers 0.9 ns later. The repair now runs at the top
+alone (commit c0c7adc). G25's last round run again that way (G26) gives the
+layout of G24 line for line, and G24 passed sign-off in release run 1.3.
+The top (T31) is the first built with the edge bays. It routed with no
+overflow and no violation, and its cells take 42.2% of the free area after
+the first ECO round (target 44%, 3 points allowed; T26: 52.2%). It was
+still in its ECO rounds when the run stopped with the session, six hours
+in, so the top's GDS, sign-off and own checks and flat timing did not run
+on this release run.
 
 The last sign-offs that passed at both levels are G22 (release run 1.2)
 and T25, the top's ECO run again from release run 1.2's routed database
@@ -30,28 +31,27 @@ with a ceiling at ss on each budgeted partition input (record "Partition
 input ceilings (T25)"). Flat timing of T25 with G22 passes in both modes at
 both corners with every budget met, but T25 is not one `make signoff` run,
 and its cells take 52.3% of the top's free area against 44% (3 points
-allowed). The flow now gives the top edge bays in the outer part of its
-edge channels and keeps only the placer's second timing-driven repair,
-which took a probe (T28p, record "Top utilization at placement (T27p to
-T29p)") to 40.8% after detailed routing, against 50.4% for T26.
+allowed). The edge bays and the placer setting now in the flow (record "Top
+utilization at placement (T27p to T29p)") are what took T31 to 42.2%.
 
 ## Targets and results
 
 The table gives the last figures that passed sign-off at both levels:
 partition figures from release run 1.2 (G22 and its sign-off), top figures
-from T25 and its sign-off, and flat timing from T25 with G22. Release run
-1.3's figures are in its record.
+from T25 and its sign-off, and flat timing from T25 with G22, with
+release run 1.4's figures beside them where it reached the stage. Release
+runs 1.3 and 1.4 are in their records.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.226 ns, both in sign-off; release run 1.3: gapfit -0.237 ns (G23), +0.201 ns with the ECO's sizing retry (G24), mmtp +0.038 ns in the flow (T26, no sign-off verdict) | G22, T25; G23, G24, T26 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.003 ns, mmtp +0.226 ns, both in sign-off; release run 1.4: gapfit -0.156 ns in sign-off (G25), +0.201 ns with the repair at the top alone (G26, the layout of G24, which passed sign-off) | G22, T25; G25, G26 |
 | hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.051 ns (ff), +0.079 ns (tt), +0.096 ns (ss); mmtp +0.045 ns (ff), +0.098 ns (tt), +0.238 ns (ss) | G22, T25 |
 | flat timing, both levels | the targets at every instance | passes: func ss setup +0.003 ns, hold +0.238 ns; func ff setup +4.188 ns, hold +0.045 ns; shift ss +8.671 / +0.264 ns, shift ff +11.834 / +0.045 ns | G22 with T25 |
 | partition port budgets | derived in the specification | pass at every instance: `cal_*` latest 9.757 ns (u_gapfit2) against 10.229 ns at ss, earliest 0.221 ns against the 0.2 ns floor at ff; `cfg_*`, `rst_core_n`, `fit_*` and the scan lanes pass | G22 with T25 |
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 51.0% at the final placement (sign-off's figure) | G22 |
-| top utilization | 44% | 52.3% (433,905 um2 of cells over 830,125 um2) at the final placement, against 44% with 3 points of tolerance; 41.2% at placement. With the edge bays now in the flow: 40.8% after detailed routing (403,183 um2 over 987,335 um2), not yet through the ECO | T25, T28p |
+| top utilization | 44% | 42.2% (416,962 um2 of cells over 987,335 um2) after the first ECO round, with the edge bays; the last signed-off top had 52.3% (433,905 um2 over 830,125 um2) | T31 (release run 1.4, not finished); T25 |
 | channels between partitions | at most 35 um | 10.12 um | T25 |
 | die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T25, G22 |
 | scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G22, T25 |
@@ -112,7 +112,7 @@ when one of the other tools is not there.
 | `make gapfit-scan`, `make mmtp-scan` | scan chains stitched by placement, with the stitched netlist |
 | `make gapfit-cts`, `make mmtp-cts` | clock tree, then setup and hold repair at ss and ff. At the top: a buffer beside each clock port, the SRAM clock pins on register leaves, the partition pins on a tree of their own from the port, the register tree and early clock gates delayed to the partitions' registers, and long wires buffered at 1,000 um, with every net held to half the slew limit and 70% of its capacitance limit |
 | `make gapfit-route`, `make mmtp-route` | global route (at the top followed by slew, capacitance and setup repair at the same margins), hold repair, antenna repair, detailed route |
-| `make gapfit-eco`, `make mmtp-eco` | rounds of extraction at ss, tt and ff with the kit's corner rules, slew, capacitance, setup, clock and hold repair, rerouting and antenna repair on the routed database, then the timing report of each corner. The partition takes three rounds, the third sizing cells only. The top takes four: each starts with a global route, the first three also repair nets inside the clock tree, from the third on setup is mended by sizing, early port registers get a clock buffer, and each budgeted partition input is held to its floor at ff and its budget at ss |
+| `make gapfit-eco`, `make mmtp-eco` | rounds of extraction at ss, tt and ff with the kit's corner rules, slew, capacitance, setup, clock and hold repair, rerouting and antenna repair on the routed database, then the timing report of each corner. The partition takes three rounds, the third sizing cells only. The top takes four: each starts with a global route, the first three also repair nets inside the clock tree, from the third on setup is mended by sizing, early port registers get a clock buffer, at the top a slow leaf's far split buffers get a buffer of their own beside it, and each budgeted partition input is held to its floor at ff and its budget at ss |
 | `make gapfit-final`, `make mmtp-final` | fill, final database, DEF, netlist and GDS |
 | `make gapfit-abstract` | partition LEF (with antenna gate areas) and Liberty at ss, tt and ff, each corner in its own session |
 | `make check-top-gds` | the partitions and SRAMs of the top's GDS against the final DEF, and their layouts in full |
@@ -131,24 +131,24 @@ link to a cache folder, and a fresh checkout starts empty.
 
 ## Open items
 
-Every known miss stands in signoff/pending, with its figure and run. The
-records "Release run 1.3", "Top utilization at placement (T27p to T29p)"
-and "Partition input ceilings (T25)" give the causes:
+Every known miss of the committed flow stands in signoff/pending, with its
+figure and run. The records "Release run 1.4", "Release run 1.3" and
+"Partition input ceilings (T25)" give the causes:
 
-* The partition of release run 1.3 (G23) misses setup by 0.237 ns, because
-  OpenROAD's resizer stopped on RSZ-0074 (a global route that reaches one of
-  a net's five pins) in its second and third ECO rounds. The flow now runs
-  such a setup repair again by sizing alone, which gave +0.201 ns and SIGNOFF
-  PASS on G23's last two rounds (G24). Until a `make signoff` runs with it,
-  the top's levels check and flat timing cannot pass on the release run.
-* The top's cells take 52.3% of the free area against 44% with 3 points of
-  tolerance (T25). The tree, the pre-route margins, hold repair and the ECO
-  add 27% to the placed area. Four attempts are recorded: the free-area
-  sizing of T7 and T8, downsizing on T23's placement, bays raised into the
-  SRAM channels (T24p, whose placement diverged, and T29p), and the edge
-  bays with only the placer's second timing-driven repair kept (T28p: 40.8%
-  after detailed routing, with no violation). The last is in the flow and
-  has not yet been built to the final layout.
+* Release run 1.4's partition (G25) failed sign-off at -0.156 ns, because
+  the far split buffer move acted in its last ECO round. With the move at
+  the top alone (commit c0c7adc) that round gives G24's layout, which passed
+  sign-off. No `make signoff` has run at that commit, so the partition rows
+  are not in the pending list, which holds what the committed flow is
+  expected to miss.
+* The top has not passed sign-off on a release run. Release run 1.3's top
+  (T26) failed the clock slew at tt on one leaf (151.45 ps against 150 ps),
+  which the ECO now mends (probe T30p: 135.9 ps, hold +0.001 ns at ff), and
+  its DRC had no verdict. Release run 1.4's top (T31) did not reach GDS
+  within the session.
+* The top's utilization came to 42.2% after T31's first ECO round, within
+  the 44% target's 3 points. Its final figure is not known, so the pending
+  row stays until a top reaches GDS with it.
 * T25's figures do not come from one `make signoff`: the top's ECO ran
   again from T23's routed database with G22 as its partition.
 * The gated capture registers are clocked up to 10.112 ns at ss against a
@@ -161,13 +161,15 @@ and "Partition input ceilings (T25)" give the causes:
   route, so each ECO round starts with a global route of the whole layout.
   Stops other than a setup repair's on RSZ-0074 are logged while the round
   goes on.
-* G23 and G22 have the same cell count and the same slack at every stage up
-  to global route, and parted in the ECO on a new machine, so a rebuild
-  does not always repeat a closed run.
-* `make signoff` takes more than six hours from an empty build folder
-  (release run 1.3: partition 109 minutes, top 182 minutes after it, top
-  sign-off about an hour), longer than a working session, so release runs
-  1.2 and 1.3 did not finish in one.
+* G22 and G23 had the same cell count and slack up to global route and
+  parted in the ECO on a new machine. G25 repeated G23 on the same machine
+  up to the change in its last round, so a rebuild repeats a run on one
+  machine, but not always across machines.
+* `make signoff` takes more than six hours from an empty build folder,
+  longer than a working session (release run 1.3: partition 109 minutes,
+  top 182 minutes after it, top sign-off about an hour; release run 1.4,
+  with probes and CI beside it: partition 145 minutes). Release runs 1.2 to
+  1.4 did not finish in one.
 
 ## Documents
 
