@@ -204,7 +204,7 @@ off:
 * The top's cells take 52.3% of its free area against the 44% target with
   3 points of tolerance in T25. The flow now places part of each edge
   channel (211.1 x 372.6 um beside copy A), which took the free area to
-  987,335 um2, and release run 1.4's top (T31) was at 42.2% after its first
+  987,335 um2, and release run 1.4's top (T31) was at 42.5% after its second
   ECO round. No final layout has been built with it yet.
 * Release run 1.3's top failed the clock slew at tt on one leaf (151.45 ps
   against 150 ps). The ECO now mends that leaf, which a probe on that

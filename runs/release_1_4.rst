@@ -25,7 +25,7 @@ partition to GDS, views     145:02      G25, setup -0.156 ns in the flow
 partition floorplan check   0:06        pass
 partition sign-off          27:23       SIGNOFF FAIL on slack
 partition, ``--release``    20:48       SIGNOFF FAIL on slack
-top to GDS, views           no verdict  in its ECO rounds at the landing
+top to GDS, views           no verdict  in its third ECO round at the stop
 top's later steps           not run     wait for the top's GDS
 flat timing                 not run     waits for both sign-offs
 ==========================  ==========  =====================================
@@ -124,6 +124,7 @@ global route        -0.461      -0.080      382,647        38.8%
 after its repair    -0.056      -0.080
 detailed route      +0.122      -0.114      403,125        40.8%
 ECO round 1         -0.090      -0.080      416,962        42.2%
+ECO round 2         -0.383      -0.256      419,826        42.5%
 ==================  ==========  ==========  =============  ===========
 
 The global route had no overflow and the detailed route ended with no
@@ -142,8 +143,12 @@ of the top's tree (``clkbuf_5_9_0_clk_core_buffered_regs``, four buffers),
 held 352 partition inputs to their floor at ff (earliest -0.203 ns) and
 routed 1,789 nets again with no violation. The latest budgeted partition
 input opened the second round at 10.306 ns against its 10.229 ns budget,
-and that round's ceilings hold it to the budget. The second round was routing its
-changes when the run stopped.
+and that round's ceilings hold it to the budget. The second round added 66 buffers on slow nets inside the tree and moved
+one more leaf's far split buffer, and the mean clock at the port registers
+went from 6.784 to 7.159 ns. It left setup at -0.383 ns and hold at -0.256
+ns, worse than it found them (T26's second round ended at -0.032 and
+-0.125 ns). The third round, the last that repairs the tree, was running
+when the run stopped, so whether the top closes is not known.
 
 What was not run
 ----------------

@@ -197,6 +197,7 @@ T31   mmtp    clock tree         +0.136    0.000     +0.050                     
 T31   mmtp    global route       -0.461    -3.321    -0.080     0                 382,647        Release run 1.4
 T31   mmtp    detailed route     +0.122    0.000     -0.114     0         0       403,125        Release run 1.4
 T31   mmtp    ECO round 1        -0.090    -0.099    -0.080     0         0       416,962        Release run 1.4
+T31   mmtp    ECO round 2        -0.383    -1.375    -0.256     0         0       419,826        Release run 1.4
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the

@@ -19,9 +19,10 @@ divider's result registers 0.9 ns later. The repair now runs at the top
 alone (commit c0c7adc). G25's last round run again that way (G26) gives the
 layout of G24 line for line, and G24 passed sign-off in release run 1.3.
 The top (T31) is the first built with the edge bays. It routed with no
-overflow and no violation, and its cells take 42.2% of the free area after
-the first ECO round (target 44%, 3 points allowed; T26: 52.2%). It was
-still in its ECO rounds when the run stopped with the session, six hours
+overflow and no violation, and its cells take 42.5% of the free area after
+its second ECO round (target 44%, 3 points allowed; T26: 52.2%). That
+round left setup at -0.383 ns and hold at -0.256 ns in the flow, and the
+top was still in its third of four ECO rounds when the run stopped with the session, six hours
 in, so the top's GDS, sign-off and own checks and flat timing did not run
 on this release run.
 
@@ -32,7 +33,7 @@ input ceilings (T25)"). Flat timing of T25 with G22 passes in both modes at
 both corners with every budget met, but T25 is not one `make signoff` run,
 and its cells take 52.3% of the top's free area against 44% (3 points
 allowed). The edge bays and the placer setting now in the flow (record "Top
-utilization at placement (T27p to T29p)") are what took T31 to 42.2%.
+utilization at placement (T27p to T29p)") are what took T31 to 42.5%.
 
 ## Targets and results
 
@@ -51,7 +52,7 @@ runs 1.3 and 1.4 are in their records.
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 51.0% at the final placement (sign-off's figure) | G22 |
-| top utilization | 44% | 42.2% (416,962 um2 of cells over 987,335 um2) after the first ECO round, with the edge bays; the last signed-off top had 52.3% (433,905 um2 over 830,125 um2) | T31 (release run 1.4, not finished); T25 |
+| top utilization | 44% | 42.5% (419,826 um2 of cells over 987,335 um2) after the second of four ECO rounds, with the edge bays; the last signed-off top had 52.3% (433,905 um2 over 830,125 um2) | T31 (release run 1.4, not finished); T25 |
 | channels between partitions | at most 35 um | 10.12 um | T25 |
 | die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T25, G22 |
 | scan chains | at most 400 flip-flops | gapfit 16 of 239 or 240; top 11 of 344 or 345 and one of 94; shift simulation passes on both final netlists | G22, T25 |
@@ -146,8 +147,9 @@ figure and run. The records "Release run 1.4", "Release run 1.3" and
   which the ECO now mends (probe T30p: 135.9 ps, hold +0.001 ns at ff), and
   its DRC had no verdict. Release run 1.4's top (T31) did not reach GDS
   within the session.
-* The top's utilization came to 42.2% after T31's first ECO round, within
-  the 44% target's 3 points. Its final figure is not known, so the pending
+* The top's utilization came to 42.5% after T31's second ECO round, within
+  the 44% target's 3 points, but that round left setup at -0.383 ns and
+  hold at -0.256 ns in the flow. Its final figure is not known, so the pending
   row stays until a top reaches GDS with it.
 * T25's figures do not come from one `make signoff`: the top's ECO ran
   again from T23's routed database with G22 as its partition.
