@@ -138,8 +138,9 @@ transfer until ``apb_pready`` is 1.
 Every access takes wait states for the handshake. We count an access from its
 setup phase to the cycle with ``apb_pready``, both included. A register
 access takes at least five APB cycles (six with ``apb_clk`` at 50 MHz and
-``clk_core`` at 80.16 MHz), calibration more, and an access refused while the
-bridge sees the core in reset takes three. The longest accesses at these two
+``clk_core`` at 80.16 MHz), calibration at least as many (more at 50 MHz),
+and an access refused while the bridge sees the core in reset takes three.
+The longest accesses at these two
 frequencies are given below for a software time-out. Each is a copy-B
 readback, the longest access in the core. Away from resets it is longest
 right after another access, and after an APB reset it is longest when that
