@@ -33,8 +33,9 @@ source flow/clock_split.tcl
 # partition's rounds ran without it until its tree changed: then its third
 # round crashed OpenROAD with no line in its log (run G21), so both levels
 # start each round with a global route.
-# The top allows the few gcells over that its route stage allows.
-set congestion_options [expr {$level eq "mmtp" ? "-allow_congestion" : ""}]
+# The top allows the few gcells over that its route stage allows
+# (flow/route_layers.tcl).
+set congestion_options [expr {$congestion_limit > 0 ? "-allow_congestion" : ""}]
 global_route -congestion_iterations 100 {*}$congestion_options
 estimate_parasitics -placement
 foreach corner $repair_corners {
@@ -796,16 +797,32 @@ if {$setup_miss || $hold_miss || $electrical_miss || [llength $slow_leaves] > 0 
 
   # Guides for the detailed router come from a global route of the whole
   # layout, made afresh with the changed nets unwired.
+  file delete -force ${output}_congestion.rpt
   global_route -congestion_iterations 100 -congestion_report_file ${output}_congestion.rpt {*}$congestion_options
+  check_congestion ${output}_congestion.rpt $congestion_limit
   detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
+# The routed round before its diodes, for a restart of the antenna passes.
+write_db ${output}_routed.odb
 
 # ANTENNAS
 # Diodes go next to the gates that the routed wires break the rule on, and the
 # router then joins them.
 # T14's top still had one net left after three passes (22, 5, 2, 1).
+# The diodes' own incremental global route marks its guides congested wherever
+# it leaves a gcell over, and the detailed router refuses such guides: in run
+# T32's first round, 925 diodes on 358 nets left five gcells over by one track,
+# and the round stopped on DRT-0352. At the top the guides therefore come
+# afresh from a global route of the whole layout, which leaves the few gcells
+# over that the route stage allows.
 for {set pass 1} {$pass <= 5 && [check_antennas] > 0} {incr pass} {
   repair_antennas sky130_fd_sc_hd__diode_2
+  if {$congestion_limit > 0} {
+    set report ${output}_antennas_${pass}_congestion.rpt
+    file delete -force $report
+    global_route -congestion_iterations 100 -congestion_report_file $report {*}$congestion_options
+    check_congestion $report $congestion_limit
+  }
   detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file ${output}_antennas.rpt

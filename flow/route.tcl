@@ -11,28 +11,10 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 # GLOBAL ROUTE
 source flow/route_layers.tcl
-# At the top a few gcells may stay over by a track, and the detailed router
-# detours around them. In run T32 one gcell just above gap 2's copy A, where
-# the strip's registers and the lanes to column 3 meet, kept 20 wires on 19
-# tracks after 100 iterations. More than ten such gcells points at the
-# placement, so the stage stops.
-set congestion_limit [expr {$level eq "mmtp" ? 10 : 0}]
 set congestion_report $build_dir/7_congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose \
   {*}[expr {$congestion_limit > 0 ? "-allow_congestion" : ""}]
-proc check_congestion {report_file limit} {
-  set congested 0
-  if {[file exists $report_file]} {
-    set report [open $report_file]
-    set congested [regexp -all -line {overflow:\d+} [read $report]]
-    close $report
-  }
-  puts "route: $congested gcells over in [file tail $report_file] (at most $limit)"
-  if {$congested > $limit} {
-    error "global routing left $congested gcells over"
-  }
-}
 check_congestion $congestion_report $congestion_limit
 write_db $build_dir/7_1_global.odb
 

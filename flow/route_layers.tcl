@@ -18,6 +18,26 @@ foreach {layer adjustment} $route_adjustment($level) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# At the top a few gcells may stay over by a track, and the detailed router
+# detours around them. In run T32 one gcell just above gap 2's copy A, where
+# the strip's registers and the lanes to column 3 meet, kept 20 wires on 19
+# tracks after 100 iterations. More than ten such gcells points at the
+# placement, so the stage stops. A global route that may leave gcells over
+# does not mark its guides congested, so the detailed router takes them.
+set congestion_limit [expr {$level eq "mmtp" ? 10 : 0}]
+proc check_congestion {report_file limit} {
+  set congested 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    set congested [regexp -all -line {overflow:\d+} [read $report]]
+    close $report
+  }
+  puts "route: $congested gcells over in [file tail $report_file] (at most $limit)"
+  if {$congested > $limit} {
+    error "global routing left $congested gcells over"
+  }
+}
+
 # The router's maze stage fails on the tree's root nets while repair reroutes
 # them (GRT-0183, heap underflow) unless their non-default rules go.
 foreach net [[ord::get_db_block] getNets] {
