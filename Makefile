@@ -138,7 +138,7 @@ build/$(1)/7_route.odb: build/$(1)/7_route.stamp
 	@grep -E 'DRT-0199' build/$(1)/7_route.log | tail -1
 
 build/$(1)/7_eco.stamp: build/$(1)/7_route.odb $(2) FORCE
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/eco.tcl flow/clock_split.tcl flow/extract.tcl flow/report.tcl flow/route_layers.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON),rounds $$(ECO_ROUNDS_$(1)))
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/eco.tcl flow/antenna_eco.tcl flow/clock_split.tcl flow/extract.tcl flow/report.tcl flow/route_layers.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON),rounds $$(ECO_ROUNDS_$(1)))
 
 build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	database=build/$(1)/7_route.odb; \
@@ -155,6 +155,13 @@ build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	    echo "eco: round $$$$round crashed, $$$$database stands"; \
 	  fi; \
 	done; \
+	if LEVEL=$(1) INPUT=$$$$database OUTPUT=build/$(1)/7_eco_antenna.odb \
+	  $$(OPENROAD) -log build/$(1)/7_eco_antenna.log flow/antenna_eco.tcl > /dev/null; then \
+	  grep -E '^antenna: .*nets' build/$(1)/7_eco_antenna.log; \
+	  database=build/$(1)/7_eco_antenna.odb; \
+	else \
+	  echo "eco: antenna stage crashed, $$$$database stands"; \
+	fi; \
 	cp $$$$database build/$(1)/7_eco.odb
 	for corner in $$(CORNERS); do \
 	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/7_eco.odb SPEF=build/$(1)/7_eco_$$$$corner.spef \
@@ -192,7 +199,8 @@ PYTHON_EXE ?= python3
 # crashed too, in the global router's callback on a cell swap, so a round
 # that crashes is logged and the database before it stands. The top takes a
 # fourth round for the hold that its third round's tree repair leaves
-# (flow/eco.tcl).
+# (flow/eco.tcl). After the rounds, flow/antenna_eco.tcl buffers the gates
+# whose antenna violations diodes cannot mend.
 ECO_ROUNDS_gapfit := 1 2 3
 ECO_ROUNDS_mmtp := 1 2 3 4
 $(eval $(call late_stages,gapfit,,))
