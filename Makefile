@@ -138,7 +138,7 @@ build/$(1)/7_route.odb: build/$(1)/7_route.stamp
 	@grep -E 'DRT-0199' build/$(1)/7_route.log | tail -1
 
 build/$(1)/7_eco.stamp: build/$(1)/7_route.odb $(2) FORCE
-	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/eco.tcl flow/antenna_eco.tcl flow/clock_split.tcl flow/extract.tcl flow/report.tcl flow/route_layers.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON),rounds $$(ECO_ROUNDS_$(1)))
+	$$(call stamp,$$@,$$(filter-out FORCE,$$^) flow/eco.tcl flow/slew_eco.tcl flow/antenna_eco.tcl flow/clock_split.tcl flow/extract.tcl flow/report.tcl flow/route_layers.tcl flow/corners.tcl constraints/$(1)_func.sdc $$(FLOW_COMMON),rounds $$(ECO_ROUNDS_$(1)))
 
 build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	database=build/$(1)/7_route.odb; \
@@ -155,6 +155,15 @@ build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	    echo "eco: round $$$$round crashed, $$$$database stands"; \
 	  fi; \
 	done; \
+	LEVEL=$(1) CORNER=$(firstword $(CORNERS)) DATABASE=$$$$database SPEF=build/$(1)/7_eco_slew_$(firstword $(CORNERS)).spef \
+	  $$(OPENROAD) -log build/$(1)/7_extract_slew.log flow/extract.tcl > /dev/null; \
+	if LEVEL=$(1) INPUT=$$$$database SPEF=build/$(1)/7_eco_slew_$(firstword $(CORNERS)).spef OUTPUT=build/$(1)/7_eco_slew.odb \
+	  $$(OPENROAD) -log build/$(1)/7_eco_slew.log flow/slew_eco.tcl > /dev/null; then \
+	  grep -E '^slew: [0-9]+ (data nets|buffers)' build/$(1)/7_eco_slew.log; \
+	  database=build/$(1)/7_eco_slew.odb; \
+	else \
+	  echo "eco: slew stage crashed, $$$$database stands"; \
+	fi; \
 	if LEVEL=$(1) INPUT=$$$$database OUTPUT=build/$(1)/7_eco_antenna.odb \
 	  $$(OPENROAD) -log build/$(1)/7_eco_antenna.log flow/antenna_eco.tcl > /dev/null; then \
 	  grep -E '^antenna: .*nets' build/$(1)/7_eco_antenna.log; \
@@ -199,8 +208,9 @@ PYTHON_EXE ?= python3
 # crashed too, in the global router's callback on a cell swap, so a round
 # that crashes is logged and the database before it stands. The top takes a
 # fourth round for the hold that its third round's tree repair leaves
-# (flow/eco.tcl). After the rounds, flow/antenna_eco.tcl buffers the gates
-# whose antenna violations diodes cannot mend.
+# (flow/eco.tcl). After the rounds, flow/slew_eco.tcl buffers the data nets
+# that stay slow on their extracted wires, and flow/antenna_eco.tcl buffers
+# the gates whose antenna violations diodes cannot mend.
 ECO_ROUNDS_gapfit := 1 2 3
 ECO_ROUNDS_mmtp := 1 2 3 4
 $(eval $(call late_stages,gapfit,,))

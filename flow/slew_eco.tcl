@@ -1,0 +1,191 @@
+source flow/settings.tcl
+source flow/corners.tcl
+set_thread_count 8
+
+# SLEW ECO: INPUT and its SPEF at ss in, OUTPUT out, after the last ECO round.
+# The rounds size a slow net's buffer up to the x16 cell of its family, but a
+# net whose routed wire is far longer than its placement says stays slow when
+# its driver is already an x16 cell. In run T34 three buf_16 cells drove
+# 0.33 to 0.46 pF of routed wire to loads 450 to 770 um away, and their loads
+# saw up to 1.50 ns at ss against the 1 ns limit after the fourth round. Each
+# data net whose load slew at ss passes 90% of the limit gets a buf_16 halfway
+# between its driver and its slow loads, which takes over every load of the
+# net beyond that point. The buffers' nets are routed again; the antenna stage
+# follows.
+set output [file rootname $::env(OUTPUT)]
+set repair_corners $slow_corner
+read_db $::env(INPUT)
+read_repair_libraries
+source $platform_dir/setRC.tcl
+source flow/route_layers.tcl
+read_spef -corner $slow_corner $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+free_test_pins
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set scene [sta::find_scene $slow_corner]
+set congestion_options [expr {$congestion_limit > 0 ? "-allow_congestion" : ""}]
+set slew_limit 0.9
+
+proc pin_slew {pin scene} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list $scene] max 0 4]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc db_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Slow data nets. A net with a register's clock pin or a clock cell among its
+# loads belongs to the tree, which the rounds repair, and stays out.
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] 1
+}
+set slow {}
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  if {[pin_slew $pin $scene] <= $slew_limit} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set tree 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    if {[dict exists $clock_pins [get_full_name $load]] ||
+        [string match *clk* [get_property [get_cells -of_objects $load] ref_name]]} {
+      set tree 1
+    }
+  }
+  if {$tree} {
+    puts "slew: [get_full_name $pin] is on a net of the tree and stays"
+    continue
+  }
+  dict lappend slow [$db_net getName] [get_full_name $pin]
+}
+puts "slew: [dict size $slow] data nets with a load past [format %.2f $slew_limit] ns at $slow_corner"
+
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set buffers {}
+set changed {}
+set index 0
+dict for {net_name pins} $slow {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+    puts "slew: $net_name has no single cell driver and stays"
+    continue
+  }
+  lassign [db_point $driver] dx dy
+  set sx 0
+  set sy 0
+  foreach name $pins {
+    lassign [db_point [sta::sta_to_db_pin [get_pins $name]]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set bx [expr {($dx + $sx / [llength $pins]) / 2}]
+  set by [expr {($dy + $sy / [llength $pins]) / 2}]
+  set half [expr {abs($bx - $dx) + abs($by - $dy)}]
+  # Loads beyond the buffer's point move to it; those nearer the driver stay.
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [db_point $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) >= $half} {
+      lappend moved $iterm
+    }
+  }
+  while {[$block findInst slew_buffer_$index] ne "NULL" ||
+         [$block findNet slew_net_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master slew_buffer_$index]
+  set far [odb::dbNet_create $block slew_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $far
+  }
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  lappend buffers $buffer
+  lappend changed $net $far
+  puts [format "slew: slew_buffer_%d on %s at (%.1f, %.1f) um, %d of %d loads moved" \
+    $index $net_name [expr {$bx / 1000.0}] [expr {$by / 1000.0}] [llength $moved] \
+    [expr {[llength [$net getITerms]] + [llength $moved] - 2}]]
+}
+
+if {[llength $buffers] > 0} {
+  global_connect
+  # Only the new buffers move: every other movable cell is locked, including
+  # FIRM diodes. A cell that moves all the same loses its wires too.
+  set unlock {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    set location($inst) [$inst getLocation]
+    if {$inst ni $buffers && $status in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+      lappend unlock $inst $status
+    }
+  }
+  detailed_placement
+  foreach {inst status} $unlock {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  set others 0
+  foreach inst [$block getInsts] {
+    if {$inst ni $buffers && $location($inst) ne [$inst getLocation]} {
+      incr others
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend changed $net
+        }
+      }
+    }
+  }
+  puts "slew: [llength $buffers] buffers placed, $others other cells moved"
+  foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set report ${output}_congestion.rpt
+  file delete -force $report
+  global_route -congestion_iterations 100 -congestion_report_file $report {*}$congestion_options
+  check_congestion $report $congestion_limit
+  detailed_route -output_drc ${output}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+global_connect
+write_db $::env(OUTPUT)
