@@ -58,31 +58,34 @@ block's clock pin as a sink with this insertion, so that the collector's and
 the sector logic's registers are clocked with the block's registers, and it
 must hold the skew between them within what the port budgets leave.
 
-Figures of run T25's final layout with the ECO stage's
+Figures of run T34's final layout with the ECO stage's
 extraction, from ``make clock-groups`` (mean arrival after the ``clk_core``
 pin in ns, with the spread in parentheses, and the worst edge):
 
 ========================  ===============  ===============  ===============  ==========
 group                     ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     edge, tt
 ========================  ===============  ===============  ===============  ==========
-top registers             7.617 (1.264)    4.341 (0.732)    2.894 (0.475)    147.4 ps
-gated registers           8.354 (2.273)    4.698 (1.303)    3.122 (0.836)    130.6 ps
-SRAM clock pins           7.856 (0.964)    4.474 (0.551)    2.980 (0.360)    133.0 ps
-partition registers       7.810 (0.133)    4.419 (0.083)    2.930 (0.054)    173.9 ps
+top registers             7.569 (3.098)    4.316 (1.766)    2.876 (1.165)    134.7 ps
+gated registers           7.756 (0.885)    4.370 (0.477)    2.908 (0.310)    106.9 ps
+SRAM clock pins           7.687 (2.306)    4.383 (1.328)    2.921 (0.876)    130.4 ps
+partition registers       7.622 (0.291)    4.297 (0.168)    2.854 (0.112)    174.1 ps
 ========================  ===============  ===============  ===============  ==========
 
-The partition row is its pin arrival plus the view's internal insertion, and
-its spread is that of the four pins. The partition's edge is that of its four
-clock pins, which sign-off does not count as register pins. Every register
-group is under 150 ps at tt, and sign-off reads 147.44 ps at the worst
-register pin. The gated capture registers reach from 7.839 to 10.112 ns at
-ss, because the ECO's repair of slow nets inside the tree deepens their
-subtrees. The chip sees the block's registers about 7.6 ns after its
-``clk_core`` pin at ss.
+The top registers' row counts all 3,134 of the top's ``clk_core``
+registers, the gated capture registers (656) among them. The partition row
+is its pin arrival plus the view's internal insertion, and its spread is
+that of the four pins. The partition's edge is that of its four clock pins,
+which sign-off does not count as register pins. Every register group is
+under 150 ps at tt, and sign-off reads 134.66 ps at the worst register pin.
+The top's registers reach from 6.669 to 9.768 ns at ss, because the ECO's
+repair of slow nets inside the tree leaves some subtrees several buffers
+deeper than others; the registers at the hit and vector ports spread over
+2.6 ns of that, which is the port skew miss below. The chip sees the
+block's registers about 7.6 ns after its ``clk_core`` pin at ss.
 
 The timing views carry the insertion in every arc. ``apb_clk`` reaches its
-registers (94 in T25, 98 in T32) about 0.97 ns after its pin at ss_100C_1v60
-in T25.
+registers (98 in T34) about 0.97 ns after its pin at ss_100C_1v60
+in T34.
 
 Resets
 ------
@@ -105,7 +108,7 @@ Test
 Every flip-flop is on a scan chain. Chain ``16*g + j`` of the scan ports is
 chain ``j`` of partition ``g`` (239 or 240 flip-flops), chains 64 to 74 hold
 the top's ``clk_core`` registers (344 or 345) and chain 75 its ``apb_clk``
-registers (98 in T32). Chain 75 is timed to ``apb_clk`` and every other chain to
+registers (98 in T34). Chain 75 is timed to ``apb_clk`` and every other chain to
 ``clk_core``.
 
 To shift, the chip holds both resets released, drives ``test_mode`` and
@@ -114,7 +117,7 @@ are budgeted at 40% of the shift period. In functional use scan_en must be 0,
 and the scan ports carry nothing: the functional constraints leave their
 setup untimed and keep their hold. ``make scan-shift-mmtp`` shifts a pattern
 through every chain of the final netlist in simulation (no timing), and it
-passes on T25's netlist.
+passes on T34's netlist.
 
 Power
 -----
@@ -128,8 +131,8 @@ drop limit of 3% per rail is shared as 1.5% inside the partition and 1.5% at
 the top, so the chip's own drop down to the block's met5 comes on top of the
 block's figure. Each SRAM counts as 5 mW in the block's power figure.
 
-T25's sign-off reads 280.0 mW for the block at its sustained
-workload, with each partition at the 36.5 mW of its own run (G22) and each
+T34's sign-off reads 284.2 mW for the block at its sustained
+workload, with each partition at the 36.7 mW of its own run (G27) and each
 SRAM at 5 mW, and a static drop of 0.047% on VGND at the top (ideal
 supplies on the met5 pins). The partition's own drop is 0.0085%. Both
 figures rest on the SRAM's estimate.
@@ -181,10 +184,10 @@ scan_out*      hold only                   output 32 ns
 The top must keep each functional partition input at least 0.2 ns after the
 mean clock arrival at every corner, because the partition puts no hold delay
 on its inputs. Flat timing of both levels with the sign-off extraction of
-each, every partition instance annotated, is ``make flat-timing``. In T25
-with G22 every budget holds at every instance: the latest ``cal_*`` lane
-arrives 9.757 ns after the mean at ``u_gapfit2`` at ss_100C_1v60, and the
-earliest 0.221 ns after it at ff_n40C_1v95.
+each, every partition instance annotated, is ``make flat-timing``. In T34
+with G27 every budget holds at every instance in both modes: the
+``cal_*`` lanes of ``u_gapfit3`` arrive no earlier than 0.573 ns after the
+mean at ff_n40C_1v95 against the 0.2 ns floor.
 
 Estimates
 ---------
@@ -199,22 +202,15 @@ Known misses
 ------------
 
 The block's current RTL (the APB handshake of commit 0029b5d) was laid out
-as G27 and T32. G27 passes the sign-off command, also with ``--release``,
+as G27 and T34. G27 passes the sign-off command, also with ``--release``,
 and repeats the layout of G24. The views in these notes are those of G27
-and T32 where T32 has them, and otherwise those of G22 and T25, the last
-pair that passed at both levels, on the RTL before the handshake change.
-The block is not signed off:
+and T34. The block is not signed off:
 
-* T32 has no ECO round. Its first round stopped when the detailed router
-  refused congested guides after the round's antenna repair (DRT-0352), and the layout was finished from its
-  detailed route, with setup at -0.754 ns at ss and hold at -1.101 ns on a
-  scan input. Its sign-off fails on slack, clocks, electrical and
-  antennas, and flat timing with G27 fails at both corners, with the
-  ``cal_*`` inputs of every partition instance at -0.408 ns at ff against
-  the 0.2 ns floor.
-* The top's cells take 11.1% of the area left free by macros and halos
-  (449,326 um2 over 4,055,638 um2) in T32, against 44%. The specification
+* Port skew at the top. The registers at the hit and vector ports of T34
+  are clocked from 6.50 to 9.07 ns at ss, 1.828 ns from their mean against
+  0.5 ns (1.053 ns at tt, 0.698 ns at ff, and 1.828 ns in shift against
+  1.2 ns). Every other group of the top's sign-off passes.
+* The top's cells take 11.9% of the area left free by macros and halos
+  (483,932 um2 over 4,055,638 um2) in T34, against 44%. The specification
   shows that no die of this floorplan can reach 44%.
 * ``make signoff`` has not run as one command on the current RTL.
-* The gated capture registers are clocked up to 2.5 ns after the top's
-  mean at ss (T25: 10.112 ns against 7.617 ns).

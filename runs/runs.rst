@@ -205,6 +205,14 @@ T32   mmtp    clock tree         +0.063    0.000     +0.047                     
 T32   mmtp    global route       -0.933    -5.414    -0.075     0                 424,368        Layout of the APB handshake mend
 T32   mmtp    detailed route     -0.754    -3.146    -1.101     0         0       449,326        Layout of the APB handshake mend
 T32   mmtp    sign-off           -0.754    -3.138    -1.101     0         0       382,493        Layout of the APB handshake mend
+T34   mmtp    ECO round 1        -1.596    -21.801   -0.658     5         0       469,549        Top ECO with whole-layout antenna guides
+T34   mmtp    ECO round 2        -0.483    -2.238    -0.530     5         0       475,759        Top ECO with whole-layout antenna guides
+T34   mmtp    ECO round 3        -0.146    -0.146    -0.133     5         0       480,308        Top ECO with whole-layout antenna guides
+T34   mmtp    ECO round 4        +0.043    0.000     +0.035     5         0       483,476        Top ECO with whole-layout antenna guides
+T34p  mmtp    antenna stage                                     5         0                      Top ECO with whole-layout antenna guides
+T34a  mmtp    sign-off           +0.043    0.000     +0.035     5         0       416,820        Top ECO with whole-layout antenna guides
+T34   mmtp    slew, antennas     +0.044    0.000     +0.035     5         0       483,932        Top ECO with whole-layout antenna guides
+T34   mmtp    sign-off           +0.044    0.000     +0.035     5         0       417,099        Top ECO with whole-layout antenna guides
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -263,7 +271,16 @@ stopped when global placement did not converge. T32's areas are those of the
 utilization script by the specification's measure (over the area left free by macros
 and halos), and its detailed route row is the extracted timing before its first
 ECO round, which stopped in the detailed router; its sign-off row gives
-sign-off's own cell area. F1 to F3 are floorplan trials of the top on the partition of
+sign-off's own cell area. T34 is T32's route taken through the four ECO
+rounds of commit fa6cafe and the slew and antenna stages that follow them
+(commits 3583f59 and 0d3cea4). Each ECO row is the next step's opening
+report on the flow's extraction, with hold the worst of the three corners,
+and overflow the gcells that its global routes left over by one track;
+its areas are those of the utilization script, its sign-off row gives
+sign-off's own cell area, and the antenna column of its record gives the
+nets left over the rule after each round. T34p is the antenna stage on
+round 1's database (no net over the rule), and T34a is round 4 with the
+antenna stage alone, whose sign-off failed on slew and port skew. F1 to F3 are floorplan trials of the top on the partition of
 G4, placed and globally routed without the clock tree. F2's area is estimated
 from its 44.4% utilization.
 
@@ -276,6 +293,6 @@ Pictures
   T10), the global routes' congestion maps
 * runs/pictures/mmtp_route.png (run T7), the top after detailed routing
 * runs/pictures/gapfit_final.png (run G22, release run 1.2) and
-  mmtp_final.png (run T32), the final layouts
+  mmtp_final.png (run T34), the final layouts
 * runs/pictures/mmtp_t31_route.png (run T31, release run 1.4), the top with
   the edge bays after detailed routing

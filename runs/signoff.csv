@@ -19,17 +19,17 @@ mmtp,bench_crossings,2164
 mmtp,bench_latency_cycles,35
 mmtp,bench_vector_interval_cycles,2
 mmtp,bench_vectors,2164
-mmtp,cell_area_um2,382493
+mmtp,cell_area_um2,417099
 mmtp,core_area_um2,9.81727e+06
 mmtp,die_area_um2,9.88684e+06
-mmtp,excepted_endpoints,1524
+mmtp,excepted_endpoints,1538
 mmtp,exceptions,28
-mmtp,hold_slack_ns,-1.10111
+mmtp,hold_slack_ns,0.034997
 mmtp,max_delays_ns,52.475
 mmtp,period_ns,12.475
-mmtp,power_mw,274.408
-mmtp,setup_slack_ns,-0.753555
+mmtp,power_mw,284.212
+mmtp,setup_slack_ns,0.04388
 mmtp,synth_cells,30280
-mmtp,timed_endpoints,19377
+mmtp,timed_endpoints,19384
 mmtp,vectors_per_crossing,1
-mmtp,wire_length_um,4.54697e+06
+mmtp,wire_length_um,4.6483e+06

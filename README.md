@@ -7,62 +7,54 @@ with one rejection pass, and sends one combined 64-bit vector to the sector
 logic. It runs on sky130hd at 80.16 MHz (signoff corner ss, 1.60 V, 100 C) as
 a top level `mmtp` with four placements of one hardened partition `gapfit`.
 
-![Top level of run T32](runs/pictures/mmtp_final.png)
+![Top level of run T34](runs/pictures/mmtp_final.png)
 
 The design is **not signed off**. The RTL was frozen at commit 7146c5f,
 and the APB handshake across a core reset changed at commit 0029b5d (record
 "Layout of the APB handshake mend (G27, T32)").
 
-Both levels were laid out again from that RTL from an empty build folder.
-The partition (G27) repeats G24's layout and passes sign-off, also with
-`--release` (SIGNOFF PASS, 28 passed, setup +0.201 ns, hold +0.049 ns).
-The top (T32) routed with no overflow and no violation, but its first ECO
-round stopped when the detailed router refused congested guides (DRT-0352)
-after the round's antenna repair, so it was taken to its final layout with
-no ECO round. Its sign-off fails on
-slack, clocks, electrical and antennas (SIGNOFF FAIL, 25 passed), and so
-does flat timing of T32 with G27. DRC, LVS, IR drop, crossings, the bench,
-coverage and mutants pass at the top. A probe of one ECO round whose guide
-route takes 300 congestion iterations ran into the detailed router
-(T33p below).
+The partition (G27) passes sign-off, also with `--release` (SIGNOFF PASS,
+28 passed, setup +0.201 ns, hold +0.049 ns). The top (T34) is T32's route
+taken through four ECO rounds whose antenna passes take their guides from a
+global route of the whole layout, then through the slew and antenna stages
+that follow the rounds (record "Top ECO with whole-layout antenna guides,
+and the slew and antenna stages (T34)"). Its sign-off passes slack
+(+0.044 ns at ss, hold +0.035 ns at ff), electrical, antennas, DRC, LVS, IR
+drop and every other group but clocks, which fails on port skew: the hit and
+vector port registers spread over 2.6 ns at ss against a window of 1 ns
+(SIGNOFF OPEN, 29 passed, open: clocks; the `--release` run fails on clocks).
 
 The top's utilization is measured over the area left free by macros and
-halos, as the specification states it, and is about 11% against 44%. No
+halos, as the specification states it, and is about 12% against 44%. No
 die of this floorplan can reach 44%, because the partitions in one row and
 the SRAM pairs under them leave at least 1,640,000 um2 free.
 
-The last sign-offs that passed at both levels are G22 and T25, from the RTL
-before the handshake change. Their figures stay in the table where no run
-of the current RTL has measured them, marked with their runs.
-
 ## Targets and results
 
-The table gives G27's and T32's figures, from the current RTL, and names the
-last run that passed where T32 misses (G22 and T25, on the RTL before the
-handshake change).
+The table gives G27's and T34's figures, from the current RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.201 ns in sign-off; mmtp -0.754 ns in sign-off with no ECO round (T25: +0.226 ns) | G27, T32 (T25) |
-| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.049 ns (ff), +0.082 ns (tt), +0.101 ns (ss); mmtp -0.451 ns (ff), -0.799 ns (tt), -1.101 ns (ss) on scan inputs of gated registers (T25: +0.045 ns at ff) | G27, T32 (T25) |
-| flat timing, both levels | the targets at every instance | fails in both modes at both corners: func ss setup -0.754 ns, hold -1.101 ns; func ff hold -0.451 ns; `cal_*` earliest -0.408 ns at ff against the 0.2 ns floor (T25 with G22 passed) | G27 with T32 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.201 ns; mmtp +0.044 ns, both in sign-off | G27, T34 |
+| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.049 ns (ff), +0.082 ns (tt), +0.101 ns (ss); mmtp +0.035 ns (ff), +0.087 ns (tt), +0.227 ns (ss) | G27, T34 |
+| flat timing, both levels | the targets at every instance | passes in both modes at both corners, with the budgets of every partition instance | G27 with T34 |
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
 | partition utilization | 50% | 51.3% at the final layout | G27 |
-| top utilization | 44% of the area left free by macros and halos | 11.1% (449,326 um2 over 4,055,638 um2); at most about 26% is possible in a die of this floorplan | T32 |
-| channels between partitions | at most 35 um | 10.12 um | T32 |
-| die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T32, G27 |
-| scan chains | at most 400 flip-flops | gapfit 16 of at most 240; top 11 of 344 or 345 and one of 98; shift simulation passes on both final netlists | G27, T32 |
+| top utilization | 44% of the area left free by macros and halos | 11.9% (483,932 um2 over 4,055,638 um2); at most about 26% is possible in a die of this floorplan | T34 |
+| channels between partitions | at most 35 um | 10.12 um | T34 |
+| die, partition outline | about twice as wide as tall; the outlines at RTL freeze | die 4577.92 x 2159.68 um, partition 1104.46 x 767.04 um, both within their area goals | T34, G27 |
+| scan chains | at most 400 flip-flops | gapfit 16 of at most 240; top 11 of 344 or 345 and one of 98; shift simulation passes on both final netlists | G27, T34 |
 | cells, gapfit | ceiling 104,000 | 51,902 synthesized | G27 |
-| cells, top | ceiling 64,000 | 30,280 synthesized | T32 |
-| coverage | 90% of lines and branches | top 99.2% lines, 97.8% branches; partition 100% and 100% | T32, G27 |
-| mutants | 85% of all, 70% in control | top 93.3% and 75.0% in control; partition 90.0% and 80.0% | T32, G27 |
-| power | estimate | mmtp 274.4 mW at the sustained workload (estimate: 5 mW per SRAM); gapfit 36.7 mW | T32, G27 |
-| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.0085%; top 0.047% (estimate: 5 mW per SRAM) | G27, T32 |
-| DRC, LVS | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G27, T32 |
-| antennas | clean | gapfit clean; top 308 nets over, because its ECO's diode passes did not run | G27, T32 |
-| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean (1.2 ns in shift) | gapfit 146.8 ps, port skew 0.444 ns; mmtp 155.09 ps, port skew 2.143 ns at ss (T25: 147.44 ps, 0.396 ns) | G27, T32 (T25) |
-| slew, capacitance | 1 ns; each pin's own limit | gapfit passes; mmtp 56 pins over 1 ns at ss, worst 3.493 ns at a clock leaf's input (T25 passed) | G27, T32 (T25) |
+| cells, top | ceiling 64,000 | 30,280 synthesized | T34 |
+| coverage | 90% of lines and branches | top 99.2% lines, 97.8% branches; partition 100% and 100% | T34, G27 |
+| mutants | 85% of all, 70% in control | top 93.3% and 75.0% in control; partition 90.0% and 80.0% | T34, G27 |
+| power | estimate | mmtp 284.2 mW at the sustained workload (estimate: 5 mW per SRAM); gapfit 36.7 mW | T34, G27 |
+| static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.0085%; top 0.047% (estimate: 5 mW per SRAM) | G27, T34 |
+| DRC, LVS | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G27, T34 |
+| antennas | clean | both levels clean | G27, T34 |
+| clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean (1.2 ns in shift) | gapfit 146.8 ps, port skew 0.444 ns; mmtp 134.66 ps, **port skew 1.828 ns at ss** (1.053 ns at tt, 0.698 ns at ff, 1.828 ns in shift), a miss | G27, T34 |
+| slew, capacitance | 1 ns; each pin's own limit | both levels pass; mmtp worst 0.706 ns at ss | G27, T34 |
 
 Figures rest on the SRAM's typical-only view wherever a path touches an SRAM,
 so those are estimates. The run records are in the runs folder, with the
@@ -113,7 +105,7 @@ when one of the other tools is not there.
 | `make gapfit-scan`, `make mmtp-scan` | scan chains stitched by placement, with the stitched netlist |
 | `make gapfit-cts`, `make mmtp-cts` | clock tree, then setup and hold repair at ss and ff. At the top: a buffer beside each clock port, the SRAM clock pins on register leaves, the partition pins on a tree of their own from the port, the register tree and early clock gates delayed to the partitions' registers, and long wires buffered at 1,000 um, with every net held to half the slew limit and 70% of its capacitance limit |
 | `make gapfit-route`, `make mmtp-route` | global route (at the top followed by slew, capacitance and setup repair at the same margins), hold repair, antenna repair, detailed route. The top's global routes may leave up to ten gcells over, the partition's none |
-| `make gapfit-eco`, `make mmtp-eco` | rounds of extraction at ss, tt and ff with the kit's corner rules, slew, capacitance, setup, clock and hold repair, rerouting and antenna repair on the routed database, then the timing report of each corner. The partition takes three rounds, the third sizing cells only. The top takes four: each starts with a global route, the first three also repair nets inside the clock tree, from the third on setup is mended by sizing, early port registers get a clock buffer, at the top a slow leaf's far split buffers get a buffer of their own beside it, and each budgeted partition input is held to its floor at ff and its budget at ss |
+| `make gapfit-eco`, `make mmtp-eco` | rounds of extraction at ss, tt and ff with the kit's corner rules, slew, capacitance, setup, clock and hold repair, rerouting and antenna repair on the routed database, then the slew stage (a buf_16 halfway along each data net still slow on its extracted wires), the antenna stage (a buf_8 beside each gate that diodes cannot mend, repeated for what its routes break) and the timing report of each corner. The partition takes three rounds, the third sizing cells only. The top takes four: each starts with a global route, the first three also repair nets inside the clock tree, from the third on setup is mended by sizing, early port registers get a clock buffer, at the top a slow leaf's far split buffers get a buffer of their own beside it, each budgeted partition input is held to its floor at ff and its budget at ss, and each antenna pass takes its guides from a global route of the whole layout |
 | `make gapfit-final`, `make mmtp-final` | fill, final database, DEF, netlist and GDS |
 | `make gapfit-abstract` | partition LEF (with antenna gate areas) and Liberty at ss, tt and ff, each corner in its own session |
 | `make check-top-gds` | the partitions and SRAMs of the top's GDS against the final DEF, and their layouts in full |
@@ -133,37 +125,32 @@ link to a cache folder, and a fresh checkout starts empty.
 ## Open items
 
 Every known miss of the committed flow stands in signoff/pending, with its
-figure and run. The record "Layout of the APB handshake mend (G27, T32)"
-gives the causes:
+figure and run. The record "Top ECO with whole-layout antenna guides, and
+the slew and antenna stages (T34)" gives the causes:
 
-* The top's ECO does not run on T32. Its first round repaired the clock
-  tree, rerouted 2,489 nets and detail-routed them with no violation. Its
-  antenna pass then put in 925 diodes, and the incremental global route
-  behind that repair left guides marked as congested, which the detailed
-  router refuses (DRT-0352). The next round would have repeated it, so T32
-  was finished with no ECO round, and its routed timing (setup -0.754 ns at
-  ss, hold -1.101 ns on a scan input) stands, with the tree, port
-  register, slew and antenna repairs of the ECO not run. Sign-off fails on
-  slack, clocks, electrical and antennas, and flat timing fails at both
-  corners. A probe with 300 congestion iterations in the guide route left
-  the same five gcells over and repeated round 1's detailed route violation
-  for violation until it was stopped, so the iterations are not the cause.
-* The top's utilization is 11.1% of the area left free by macros and halos
-  (449,326 um2 over 4,055,638 um2) against 44%. A die of this floorplan
-  leaves at least 1,640,000 um2 free, so no top of about 420,000 um2 can
-  reach the target.
-* T32's top placement runs without the routability loop, and its global
-  route keeps only 5% of met3 back (commits 8173ae2 and 70c900f), after
-  T32a's placement diverged and the first routes of T32 left one gcell over.
-  These settings have been run on T32 alone.
-* G27 was built before those commits, with the partition's placement and
-  route stamps held. The commits change nothing that the partition runs,
-  but a clean `make` at the landed commit redoes the partition from
-  placement, and that rebuild has not been run.
-* `make signoff` has not run as one command on the current RTL. Its steps
-  ran one by one within a session, with the top's ECO rounds set to none.
-* The gated capture registers are clocked up to 2.5 ns after the top's
-  mean at ss, because the tree repair deepens their subtrees.
+* Port skew at the top. The hit and vector port registers spread from 6.50
+  to 9.07 ns at ss (1.828 ns from their mean against 0.5 ns; 1.053 ns at tt,
+  0.698 ns at ff). Each ECO round's tree repair leaves some subtrees
+  several buffers deeper than others, and the rounds delay only the early
+  port registers. Moving the late ones to earlier leaves costs hold at ff
+  (0.091 ns of slack on a scan path from `vec_data[0]`), so the mend is a
+  change to the rounds, not a stage after them.
+* The top's utilization is 11.9% of the area left free by macros and halos
+  (483,932 um2 over 4,055,638 um2) against 44%. A die of this floorplan
+  leaves at least 1,640,000 um2 free, so no top of this size can reach the
+  target.
+* T34 ran step by step in one clone with the earlier stages' stamps held,
+  not as one `make signoff`. A clean `make signoff` at commit fa6cafe
+  repeated G27 byte for byte through the partition's first ECO round and
+  was then stopped. The top's placement without the routability loop and
+  its 5% of met3 held back (commits 8173ae2 and 70c900f) have run on T32
+  alone.
+* The excepted endpoints rose from 1,524 (T32) to 1,538 (T34) and the timed
+  ones from 19,377 to 19,384 across the ECO; which endpoints these are has
+  not been traced.
+* The top's registers spread over 3.1 ns at ss (6.669 to 9.768 ns in T34),
+  because the tree repair deepens some subtrees; the gated capture
+  registers are among them (up to 8.327 ns).
 * The floors and the ceilings at the partition inputs are computed at one
   corner each (ff and ss).
 * A rebuild repeats a run on one machine (G27 repeats G24), but not always
