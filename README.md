@@ -84,8 +84,8 @@ HOME it took 14 minutes 41 seconds for commit 905ab28 on an otherwise idle
 machine, 17 minutes 53 seconds for commit 1c1f999 beside a sign-off run at
 8 threads, 19 minutes 45 seconds for commit 7fdfa3b beside the top's
 sign-off in release run 1.3, and 9 minutes 58 seconds for commit 4610de4
-on a faster machine beside the partition's ECO (14 passed, 0 failed, each
-time). The partition's placement is the
+on a faster machine beside the partition's ECO, and 7 minutes 47 seconds
+for commit 20b3083 on that machine idle (14 passed, 0 failed, each time). The partition's placement is the
 longest step.
 
 ## Tools
