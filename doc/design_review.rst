@@ -35,7 +35,9 @@ Findings
        reset is performed whole or not at all, and the specification allows
        either. One cut by a core reset is performed whole before the reset
        takes effect or not at all, and nothing of it after the reset.
-     - ``reset_core``, ``reset_apb``, ``reset_handshake``
+     - ``reset_core``, ``reset_apb`` (also an APB reset at every 0.5 ns of a
+       copy-B readback, with widths of 0.4, 9 and 27 ns, each followed by a
+       register read in the first APB cycle after it), ``reset_handshake``
    * - R2
      - About 211 signals per column pass the lower SRAM, and a mirrored pair
        sends 220 to 250 through an inner channel that holds about 100 tracks

@@ -1300,6 +1300,61 @@ module mmtp_tb;
   endtask
 
   // TEST: APB RESET
+  // An APB reset at a given time, both of its edges moved off every clock edge and off the
+  // bench's own drive and sample times
+  task automatic apb_reset_at(realtime at, realtime width);
+    if (at > $realtime)
+      #((at - $realtime) * 1ns);
+    pulse_apb_reset(int'(width * 1000.0));
+  endtask
+
+  // APB RESET DURING A READBACK
+  // An APB reset comes into a copy-B readback, the longest access in the core, at every 0.5 ns
+  // from the edge that raises its request until after the readback has completed. The access in
+  // the first APB cycle after the reset is a register read, which must be served with the
+  // register's value: the bridge may not take the cut readback's acknowledge for its own.
+  task automatic readback_reset_sweep();
+    realtime widths [3] = '{0.4, 9.0, 27.0};
+    logic [15:0] targets [4] = '{CUT, THRESHOLD, MIN_HITS, VSCALE};
+    logic [15:0] address;
+    logic [31:0] value;
+    realtime setup_edge;
+    int point;
+    int gap;
+    int word;
+    int outcomes [2];
+
+    outcomes = '{0, 0};
+    for (int width = 0; width < 3; width++)
+      for (int step = 0; step < 520; step++) begin
+        point = 520 * width + step;
+        gap = point % 4;
+        word = region_first[gap] + point % region_words;
+        address = targets[(point / 4) % 4];
+        write_register(address, fresh_value(address));
+        fork
+          apb_transfer(1'b0, cal_address_of(gap, 1, word), '0);
+          begin
+            @(posedge apb_clk);
+            setup_edge = $realtime;
+            apb_reset_at(setup_edge + 40.0 + 0.5 * step, widths[width]);
+          end
+        join
+        if (apb_start_time - setup_edge < 0.999 || apb_start_time - setup_edge > 1.001)
+          fail("bench: an APB reset was not timed from the setup edge of its access");
+        outcomes[apb_completed]++;
+        if (apb_completed && (apb_error || apb_read_data !== cal_image[gap][1][word]))
+          fail($sformatf("%s before an APB reset returned %08h with pslverr=%b, expected %08h", access_name(),
+                         apb_read_data, apb_error, cal_image[gap][1][word]));
+        read_register(address, value);
+        if (apb_completed && !apb_error && value !== shadow[int'(address[5:2])])
+          fail($sformatf("register %04h read in the first APB cycle after a reset %0.2f ns into a readback returned %08h, expected %08h",
+                         address, 40.0 + 0.5 * step, value, shadow[int'(address[5:2])]));
+      end
+    $display("readback and an APB reset: %0d cut, %0d completed before it; each register read after it checked",
+             outcomes[0], outcomes[1]);
+  endtask
+
   task automatic test_reset_apb();
     logic [31:0] value;
     logic [31:0] previous;
@@ -1419,6 +1474,9 @@ module mmtp_tb;
 
     $display("APB reset cuts, performed or not: run = 0 %0d/%0d, settings %0d/%0d, calibration %0d/%0d",
              outcomes[0], outcomes[1], outcomes[3], outcomes[2], outcomes[5], outcomes[4]);
+
+    // APB reset during a copy-B readback, and a register read in the first cycle after it
+    readback_reset_sweep();
 
     // vectors still right after all that
     program_typical();
