@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: scan-shift-gapfit scan-shift-mmtp clock-groups flat-timing flat-timing-test signoff congestion-pictures handoff \
-        check-top-gds top-gds-test signoff-record
+        check-top-gds top-gds-test signoff-record record-compare record-compare-test
 .PHONY: all FORCE gapfit gapfit-synth gapfit-floorplan gapfit-pdn gapfit-place gapfit-plan gapfit-abstract gapfit-images \
         mmtp-synth ci ci-gapfit run-pictures clean-gapfit reset-four-state
 
@@ -252,6 +252,7 @@ CI_STEPS := \
   "gapfit-sources: signoff run signoff/gapfit.toml --only lock,design,bench -j 2 --out build/ci/gapfit" \
   "reset-four-state: $(MAKE) reset-four-state" \
   "flat-timing-test: $(MAKE) flat-timing-test" \
+  "record-compare-test: $(MAKE) record-compare-test" \
   "mmtp-synth: $(MAKE) mmtp-synth" \
   "mmtp-early after mmtp-synth: signoff run signoff/mmtp.toml --early build/mmtp/1_synth.v -j 1 --out build/ci/mmtp-early" \
   "gapfit-checks: $(MAKE) ci-gapfit" \
@@ -281,6 +282,22 @@ scan-shift-gapfit scan-shift-mmtp: scan-shift-%: build/%/8_final.odb build/gapfi
 # runs/signoff.csv from the last sign-off run of each level
 signoff-record:
 	python3 scripts/signoff_record.py
+
+# The top's figures against runs/signoff.csv, in place of sign-off's record
+# check on the excepted endpoints (see signoff/pending). The test gives it one
+# report within the record and five that must fail.
+record-compare:
+	python3 scripts/record_compare.py mmtp
+
+record-compare-test:
+	@cases=tests/cases/record; \
+	python3 scripts/record_compare.py mmtp $$cases/report_within.json $$cases/signoff.csv; \
+	for case in endpoints_outside slack_outside area_outside figure_missing value_not_number; do \
+	  if python3 scripts/record_compare.py mmtp $$cases/report_$$case.json $$cases/signoff.csv; then \
+	    echo "record-compare-test: FAIL, $$case passed"; exit 1; \
+	  fi; \
+	done; \
+	echo "record-compare-test: PASS"
 
 clock-groups: build/mmtp/8_final.odb
 	for corner in $(CORNERS); do \
@@ -419,7 +436,8 @@ SIGNOFF_STEPS := \
   "scan-shift-mmtp after scan-shift-gapfit: $(MAKE) scan-shift-mmtp" \
   "clock-groups after scan-shift-mmtp: $(MAKE) clock-groups" \
   "handoff after clock-groups: $(MAKE) handoff" \
-  "flat-timing after gapfit-signoff mmtp-signoff: $(MAKE) flat-timing"
+  "flat-timing after gapfit-signoff mmtp-signoff: $(MAKE) flat-timing" \
+  "record-compare after mmtp-signoff: $(MAKE) record-compare"
 
 signoff:
 	@STEPS_LOG_DIR=build/signoff/logs STEPS_LABEL=signoff scripts/ci.sh $(SIGNOFF_STEPS)

@@ -67,7 +67,7 @@ the latest partition build (G29) differs, its figure as well.
 | power | estimate | mmtp 284.2 mW at the sustained workload (estimate: 5 mW per SRAM); gapfit 36.7 mW | T34, G27 |
 | static IR drop | 3% per rail, 1.5% in the partition | gapfit 0.0085%; top 0.047% (estimate: 5 mW per SRAM) | G27, T34 |
 | DRC, LVS | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G27, T34 |
-| antennas | clean | both levels clean | G27, T34 |
+| antennas | clean | both levels clean; **one top net over the rule in a `make signoff` at commit 46dc11c** (ratio 1123.32 against 400), a miss | G27, T34, 46dc11c |
 | clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean (1.2 ns in shift) | gapfit 146.8 ps, port skew 0.444 ns; mmtp 134.66 ps, **port skew 1.828 ns at ss** (1.053 ns at tt, 0.698 ns at ff, 1.828 ns in shift), a miss | G27, T34 |
 | slew, capacitance | 1 ns; each pin's own limit | both levels pass; mmtp worst 0.706 ns at ss; **G29: one net over both** (1.618 ns, 22.42 fF against 20.15 fF), a miss | G27, T34, G29 |
 
@@ -131,6 +131,7 @@ when one of the other tools is not there.
 | `make signoff` | every level to GDS, `signoff run` at both levels (also with `--release`, into build/signoff/LEVEL-release), the project's own checks and the hand-off views, side by side where they do not depend on each other |
 | `make scan-shift-gapfit`, `make scan-shift-mmtp` | shift simulation through every chain of a final netlist |
 | `make signoff-record` | runs/signoff.csv from the last sign-off report of each level (sign-off's record check compares each run with it) |
+| `make record-compare` | the top's sign-off figures against runs/signoff.csv, each within 2% (a slack within 2% of the period); it stands in for sign-off's record check on the excepted endpoints, and `make record-compare-test` runs it on one report within the record and five that must fail |
 | `make clock-groups` | insertion, skew and slew of the top's clock groups on its final layout at ss, tt and ff |
 | `make flat-timing` | flat timing of both levels at ss and ff in both modes, with the partition budgets at every instance |
 | `make congestion-pictures` | congestion maps of both levels' global routes |
@@ -168,11 +169,21 @@ the slew and antenna stages (T34)" gives the causes:
   target.
 * T34 ran step by step in one clone with the earlier stages' stamps held,
   not as one `make signoff`. G28 and T36 ran from an empty build folder
-  with `make gapfit-final mmtp-route` at commit cf11e16, then T36's ECO;
-  no `make signoff` has run to its end.
+  with `make gapfit-final mmtp-route` at commit cf11e16, then T36's ECO.
+  A `make signoff` from a clean checkout at commit 46dc11c ran to its end
+  outside the runs table, and the top's sign-off failed on two items
+  besides those listed: one net over the antenna rule (net26057 on met1 at
+  place26056/A, ratio 1123.32 against 400), which the flow's antenna
+  repair left, and the record's excepted endpoints (below). Both
+  stand in signoff/pending with that run's figures; its other figures are
+  not in this project.
 * The excepted endpoints rose from 1,524 (T32) to 1,538 (T34) and the timed
-  ones from 19,377 to 19,384 across the ECO; which endpoints these are has
-  not been traced.
+  ones from 19,377 to 19,384 across the ECO, and were 1,566 in the
+  `make signoff` at commit 46dc11c; which endpoints these are has not been
+  traced. Sign-off's record check failed that figure although 1,566 lies
+  1.8% from the 1,538 recorded and the check's stated rule allows 2%. The
+  row stays open as a fault of the tool, and `make record-compare`
+  (scripts/record_compare.py, with its test cases) stands in for it.
 * The top's registers spread over 3.1 ns at ss (6.669 to 9.768 ns in T34),
   because the tree repair deepens some subtrees; the gated capture
   registers are among them (up to 8.327 ns).
