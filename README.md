@@ -84,7 +84,8 @@ bash .ci/run
 It installs what it needs, then runs `make ci`: `signoff run` on the sources
 of the top (lock, design, bench, coverage, mutants) and of the partition, a
 four-state Icarus run in which no control output is unknown after reset, the
-flat timing script's own case, the partition through global placement with
+flat timing script's own case, the record comparison's own cases, the
+partition through global placement with
 its checks of constraints, macros and supplies, then through placement and
 scan stitching, early sign-off on the placed partition and on the top's
 synthesized netlist, the floorplan and chain checks on the stitched partition
