@@ -85,26 +85,28 @@ It installs what it needs, then runs `make ci`: `signoff run` on the sources
 of the top (lock, design, bench, coverage, mutants) and of the partition, a
 four-state Icarus run in which no control output is unknown after reset, the
 flat timing script's own case, the record comparison's own cases, the
-partition through global placement with
-its checks of constraints, macros and supplies, then through placement and
-scan stitching, early sign-off on the placed partition and on the top's
-synthesized netlist, the floorplan and chain checks on the stitched partition
-and on the top's power grid, and the scan shift simulation of the stitched
-partition (also on four broken copies, which must fail). The top's
-placement, scan stitching and shift simulation run in `make signoff`.
+partition through global placement with its checks of constraints, macros
+and supplies, then through placement and scan stitching, early sign-off on
+the placed partition and on the top's synthesized netlist, the floorplan and
+chain checks on the stitched partition and on the top's power grid, and the
+scan shift simulation of the stitched partition (also on four broken copies,
+which must fail). The top's placement, scan stitching and shift simulation
+run in `make signoff`.
 
 The steps run side by side (scripts/ci.sh), each with its log in
 build/ci/logs. The run ends with a table of the steps and their times and a
-line `ci: N passed, N failed`. From an empty build folder with an empty
-HOME it took 14 minutes 41 seconds for commit 905ab28 on an otherwise idle
-machine, 17 minutes 53 seconds for commit 1c1f999 beside a sign-off run at
-8 threads, 19 minutes 45 seconds for commit 7fdfa3b beside the top's
-sign-off in release run 1.3, and 9 minutes 58 seconds for commit 4610de4
-on a faster machine beside the partition's ECO, 7 minutes 47 seconds
-for commit 20b3083 on that machine idle, and 10 minutes 39 seconds for
-commit cf11e16 beside the partition's route and ECO, and 20 minutes 42
-seconds for commit df7cf22 beside the top's first ECO round (14 passed, 0
-failed, each time). The partition's placement is the longest step.
+line `ci: N passed, N failed`. From an empty build folder with an empty HOME
+it took 14 minutes 41 seconds for commit 905ab28 on an otherwise idle
+machine, 17 minutes 53 seconds for commit 1c1f999 beside a sign-off run at 8
+threads, 19 minutes 45 seconds for commit 7fdfa3b beside the top's sign-off
+in release run 1.3, 9 minutes 58 seconds for commit 4610de4 on a faster
+machine beside the partition's ECO, 7 minutes 47 seconds for commit 20b3083
+on that machine idle, 10 minutes 39 seconds for commit cf11e16 beside the
+partition's route and ECO, and 20 minutes 42 seconds for commit df7cf22
+beside the top's first ECO round (14 passed, 0 failed, each time). With the
+record comparison's cases added it took 15 minutes 11 seconds for commit
+2dd1286 beside `make signoff` building the partition (15 passed, 0 failed).
+The partition's placement is the longest step.
 
 ## Tools
 
