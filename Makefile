@@ -283,17 +283,19 @@ scan-shift-gapfit scan-shift-mmtp: scan-shift-%: build/%/8_final.odb build/gapfi
 signoff-record:
 	python3 scripts/signoff_record.py
 
-# The top's figures against runs/signoff.csv, in place of sign-off's record
-# check on the excepted endpoints (see signoff/pending). The test gives it one
-# report within the record and five that must fail.
+# The top's excepted endpoints against runs/signoff.csv, in place of
+# sign-off's record check on that figure (see signoff/pending). The test gives
+# it two reports that must pass and four that must fail.
 record-compare:
-	python3 scripts/record_compare.py mmtp
+	python3 scripts/record_compare.py mmtp excepted_endpoints
 
 record-compare-test:
 	@cases=tests/cases/record; \
-	python3 scripts/record_compare.py mmtp $$cases/report_within.json $$cases/signoff.csv; \
-	for case in endpoints_outside slack_outside area_outside figure_missing value_not_number; do \
-	  if python3 scripts/record_compare.py mmtp $$cases/report_$$case.json $$cases/signoff.csv; then \
+	for case in within other_outside; do \
+	  python3 scripts/record_compare.py mmtp excepted_endpoints $$cases/report_$$case.json $$cases/signoff.csv; \
+	done; \
+	for case in endpoints_outside endpoints_under figure_missing value_not_number; do \
+	  if python3 scripts/record_compare.py mmtp excepted_endpoints $$cases/report_$$case.json $$cases/signoff.csv; then \
 	    echo "record-compare-test: FAIL, $$case passed"; exit 1; \
 	  fi; \
 	done; \

@@ -134,7 +134,7 @@ when one of the other tools is not there.
 | `make signoff` | every level to GDS, `signoff run` at both levels (also with `--release`, into build/signoff/LEVEL-release), the project's own checks and the hand-off views, side by side where they do not depend on each other |
 | `make scan-shift-gapfit`, `make scan-shift-mmtp` | shift simulation through every chain of a final netlist |
 | `make signoff-record` | runs/signoff.csv from the last sign-off report of each level (sign-off's record check compares each run with it) |
-| `make record-compare` | the top's sign-off figures against runs/signoff.csv, each within 2% (a slack within 2% of the period); it stands in for sign-off's record check on the excepted endpoints, and `make record-compare-test` runs it on one report within the record and five that must fail |
+| `make record-compare` | the top's excepted endpoints in its last sign-off report against runs/signoff.csv, within 2%, in place of sign-off's record check on that figure; `make record-compare-test` runs it on two reports that must pass and four that must fail |
 | `make clock-groups` | insertion, skew and slew of the top's clock groups on its final layout at ss, tt and ff |
 | `make flat-timing` | flat timing of both levels at ss and ff in both modes, with the partition budgets at every instance |
 | `make congestion-pictures` | congestion maps of both levels' global routes |
