@@ -217,6 +217,8 @@ G28   gapfit  ECO round 3, GDS   -0.458    -1.733    +0.030     0         0     
 G28   gapfit  sign-off           -0.458    -1.733    +0.030     0         0       421,344        Partition rebuilt on a new machine
 G29   gapfit  slew stage, GDS    -0.136    -0.793    -0.008     0         0                      Partition rebuilt on a new machine
 G29   gapfit  sign-off           -0.136    -0.794    -0.008     0         0       424,238        Partition rebuilt on a new machine
+G30   gapfit  final, GDS         -0.385    -1.973    -0.002     0         0                      Partition rebuilt on a new machine
+G30   gapfit  sign-off           -0.385    -1.973    -0.002     0         0       423,800        Partition rebuilt on a new machine
 T35a  mmtp    ECO round 1        -2.494              -0.694                                      Port register clocks against the mean
 T35   mmtp    ECO round 1        -1.744              -1.294                                      Port register clocks against the mean
 T35   mmtp    ECO round 2        -0.373              -1.055                                      Port register clocks against the mean
@@ -293,7 +295,8 @@ round 1's database (no net over the rule), and T34a is round 4 with the
 antenna stage alone, whose sign-off failed on slew and port skew. G28 is
 the partition built from an empty build folder at commit cf11e16 on a new
 machine, and G29 that commit's successor's slew stage run on G28's third
-ECO round. T35a and T35 are the ECO rounds that move late port registers,
+ECO round. G30 is the partition of a ``make signoff`` at commit 46dc11c
+from an empty build folder, on the machine after G28's. T35a and T35 are the ECO rounds that move late port registers,
 driven step by step from T32's route in a clone whose build was lost with
 its machine; each row is the next round's opening report, with hold the
 worst of the three corners. T36 is the top at commit cf11e16 from an empty

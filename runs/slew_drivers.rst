@@ -5,8 +5,8 @@ G28 is the partition built from an empty build folder at commit cf11e16
 (``make gapfit-final``), on a machine that replaced the one of G27. It
 failed sign-off. G29 is the slew stage of the flow's next commit, run on
 G28's third ECO round in a work tree of its own, followed by the antenna
-stage, the final layout and sign-off. This record gives both and what is
-left.
+stage, the final layout and sign-off. G30 is that flow from an empty build
+folder. This record gives all three and what is left.
 
 G28
 ---
@@ -111,11 +111,57 @@ failed on the cell area, power and setup against G27's figures. Every
 other group passed, DRC, LVS and antennas among them. The misses stand in
 the pending list with G29's figures.
 
+G30
+---
+
+G30 is the partition in a ``make signoff`` at commit 46dc11c from an empty
+build folder, on the machine that replaced that of G28 and G29, with the
+flow of G29. It repeats G28 through synthesis (51,902 cells) and the
+detailed route (no violation), and parts from it in the ECO rounds: their
+setup repair opened at -0.399, -0.292 and -0.045 ns and routed 860, 1,076
+and 1,478 nets again, with RSZ-0074 in the second round. The slew stage
+sized 208 drivers, placed 337 buffers, let 34,462 cells move, of which 2,955
+moved, and landed every new and sized cell within 21.4 um of its point. The
+antenna stage found 64 nets over the rule and left none, with 93 buffers.
+The flow's final report:
+
+=============  =========  =========  ==========
+corner         setup      TNS        hold
+=============  =========  =========  ==========
+ss_100C_1v60   -0.385     -1.973     +0.084
+tt_025C_1v80   +1.136     0.000      +0.027
+ff_n40C_1v95   +1.416     0.000      -0.002
+=============  =========  =========  ==========
+
+The nor4_1 ``_88449_`` again drives the sized xor2_4 ``_89351_``, at
+1.663 ns against 1.492 ns. Sign-off of G30, in ``make signoff``::
+
+  SIGNOFF OPEN gapfit (not signed off): 26 passed; open: slack,
+    electrical, record; not applicable: frozen, macros, rebuilt, levels,
+    faults
+  fail slew/func/ss_100C_1v60: 3 pins over; worst _88449_/Y 1.663 ns
+    (at most 1.492), _88450_/B 1.663 ns (at most 1.5)
+  fail capacitance/func/ss_100C_1v60: 1 pins over; worst _88449_/Y
+    23.12 fF (at most 20.15)
+  fail setup/func/ss_100C_1v60: -0.38533 ns, entry_sx[1]$_DFF_P_/Q to
+    u_solver.sx_stt_low[41]$_DFF_P_/D; 12 of 7659 endpoints miss, by
+    1.973 ns in all
+  fail hold/func/ff_n40C_1v95: -0.002149 ns, in_t[32]$_DFF_P_/Q to
+    u_hits.gen_stage[1].t_q[32]$_DFF_P_/D; 1 of 7675 endpoints miss
+  fail cell_area_um2: 4.238e+05, recorded as 4.1109e+05 (within 8.22e+03)
+  fail power_mw: 37.531, recorded as 36.695 (within 0.734)
+  fail setup_slack_ns: -0.38533, recorded as 0.20148 (within 0.249)
+
+The same slack and electrical misses stand in the shift mode. Every other
+group passed, lock, DRC, LVS and antennas among them, and every miss
+stands in the pending list, now with G30's figures. In the record check's
+lines the figure after 'within' is the difference allowed. The top of
+that ``make signoff`` had not finished when this record was written.
+
 Not run or not checked
 ----------------------
 
-* G29 ran on G28's third round, not from an empty build folder, and the
-  changed slew stage has not run at the top.
+* The changed slew stage has not run at the top to its end.
 * Sizing drivers by name up to x4 is a rule of thumb; a sizing repair on the
   extracted wires after the stage, which would see the loads that sizing
   adds, was not tried.

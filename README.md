@@ -21,8 +21,10 @@ slew and capacitance, because the slew stage's buffers landed up to 314 um
 from their nets. The slew stage of this commit keeps them near and sizes
 their weak drivers; run on G28's ECO rounds (G29), the partition still
 fails, by less: setup -0.136 ns at ss, hold -0.008 ns at ff, and one net
-over the slew and capacitance limits (record "Partition rebuilt on a new
-machine, and the slew stage's legalization (G28, G29)").
+over the slew and capacitance limits. From an empty build folder in a
+`make signoff` at commit 46dc11c (G30) it fails on the same items: setup
+-0.385 ns at ss, hold -0.002 ns at ff and the same net (record "Partition
+rebuilt on a new machine, and the slew stage's legalization (G28, G29)").
 
 The top (T34) is T32's route taken through four ECO rounds whose antenna
 passes take their guides from a global route of the whole layout, then
@@ -46,12 +48,12 @@ the SRAM pairs under them leave at least 1,640,000 um2 free.
 ## Targets and results
 
 The table gives G27's and T34's figures, from the current RTL, and where
-the latest partition build (G29) differs, its figure as well.
+the latest partition builds (G29, G30) differ, their figures as well.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.201 ns, **-0.136 ns in G29**, a miss; mmtp +0.044 ns, all in sign-off | G27, G29, T34 |
-| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.049 ns (ff), +0.082 ns (tt), +0.101 ns (ss), **-0.008 ns at ff in G29**, a miss; mmtp +0.035 ns (ff), +0.087 ns (tt), +0.227 ns (ss) | G27, G29, T34 |
+| core clock, ss_100C_1v60 | 12.475 ns | gapfit +0.201 ns, **-0.136 ns in G29 and -0.385 ns in G30**, a miss; mmtp +0.044 ns, all in sign-off | G27, G29, G30, T34 |
+| hold, all three corners | 50 ps uncertainty, no miss | gapfit +0.049 ns (ff), +0.082 ns (tt), +0.101 ns (ss), **-0.008 ns at ff in G29 and -0.002 ns in G30**, a miss; mmtp +0.035 ns (ff), +0.087 ns (tt), +0.227 ns (ss) | G27, G29, G30, T34 |
 | flat timing, both levels | the targets at every instance | passes in both modes at both corners, with the budgets of every partition instance | G27 with T34 |
 | latency, pins to pins | at most 36 cycles | 35 cycles | bench workload |
 | throughput | one vector per crossing | 2,164 vectors for 2,164 crossings, interval 2 cycles | bench workload |
@@ -69,7 +71,7 @@ the latest partition build (G29) differs, its figure as well.
 | DRC, LVS | clean | both levels clean, the top with the partitions and SRAMs as black boxes | G27, T34 |
 | antennas | clean | both levels clean; **one top net over the rule in a `make signoff` at commit 46dc11c** (ratio 1123.32 against 400), a miss | G27, T34, 46dc11c |
 | clock slew, port skew | 150 ps at tt_025C_1v80; port registers within 0.5 ns of the mean (1.2 ns in shift) | gapfit 146.8 ps, port skew 0.444 ns; mmtp 134.66 ps, **port skew 1.828 ns at ss** (1.053 ns at tt, 0.698 ns at ff, 1.828 ns in shift), a miss | G27, T34 |
-| slew, capacitance | 1 ns; each pin's own limit | both levels pass; mmtp worst 0.706 ns at ss; **G29: one net over both** (1.618 ns, 22.42 fF against 20.15 fF), a miss | G27, T34, G29 |
+| slew, capacitance | 1 ns; each pin's own limit | both levels pass; mmtp worst 0.706 ns at ss; **G29 and G30: one net over both** (1.618 and 1.663 ns against 1.492 ns, 22.42 and 23.12 fF against 20.15 fF), a miss | G27, T34, G29, G30 |
 
 Figures rest on the SRAM's typical-only view wherever a path touches an SRAM,
 so those are estimates. The run records are in the runs folder, with the
@@ -164,36 +166,42 @@ the slew and antenna stages (T34)" gives the causes:
   commit's slew stage, run on G28's rounds (G29), it misses setup by
   0.136 ns at ss (11 endpoints) and hold by 0.008 ns at ff, and one nor4_1
   drives its net over the slew and capacitance limits, because sizing the
-  slew stage's drivers loads the cells that drive them. The changed slew
-  stage has not run from an empty build folder, nor at the top.
+  slew stage's drivers loads the cells that drive them. From an empty
+  build folder (G30) it misses setup by 0.385 ns (12 endpoints) and hold
+  by 0.002 ns, with the same net over both limits. The changed slew stage
+  has not run at the top to its end.
 * The top's utilization is 11.9% of the area left free by macros and halos
   (483,932 um2 over 4,055,638 um2) against 44%. A die of this floorplan
   leaves at least 1,640,000 um2 free, so no top of this size can reach the
   target.
 * T34 ran step by step in one clone with the earlier stages' stamps held,
-  not as one `make signoff`. G28 and T36 ran from an empty build folder
-  with `make gapfit-final mmtp-route` at commit cf11e16, then T36's ECO.
-  A `make signoff` from a clean checkout at commit 46dc11c ran to its end
-  outside the runs table, and the top's sign-off failed on two items
-  besides those listed: one net over the antenna rule (net26057 on met1 at
-  place26056/A, ratio 1123.32 against 400), which the flow's antenna
-  repair left, and the record's excepted endpoints (below). Both
-  stand in signoff/pending with that run's figures; its other figures are
-  not in this project.
+  not as one `make signoff`. G28 and T36 ran from an empty build folder with
+  `make gapfit-final mmtp-route` at commit cf11e16, then T36's ECO. A `make
+  signoff` from a clean checkout at commit 46dc11c ran to its end on two
+  other machines, outside the runs table, and the top's sign-off failed on
+  two items besides those listed: one net over the antenna rule (net26057 on
+  met1 at place26056/A, ratio 1123.32 against 400), which the flow's antenna
+  repair left, and the record's excepted endpoints (below). Both stand in
+  signoff/pending with that run's figures; its other figures are not in this
+  project. The same `make signoff` here built and signed off the partition
+  (G30) and had not finished the top when this commit was made.
 * The excepted endpoints rose from 1,524 (T32) to 1,538 (T34) and the timed
-  ones from 19,377 to 19,384 across the ECO, and were 1,566 in the
-  `make signoff` at commit 46dc11c; which endpoints these are has not been
-  traced. Sign-off's record check failed that figure although 1,566 lies
-  1.8% from the 1,538 recorded and the check's stated rule allows 2%. The
-  row stays open as a fault of the tool, and `make record-compare`
-  (scripts/record_compare.py, with its test cases) stands in for it.
+  ones from 19,377 to 19,384 across the ECO, and were 1,566 in the `make
+  signoff` at commit 46dc11c; which endpoints these are has not been traced.
+  Sign-off's record check failed that figure although 1,566 lies 1.8% from
+  the 1,538 recorded and the check's stated rule allows 2%: it allowed a
+  difference of 0.02, where in G30 it allowed the cell area 2% of its record
+  (8,220 um2). The row stays open as a fault of the tool, and `make record-
+  compare` (scripts/record_compare.py, with its test cases) stands in for
+  it.
 * The top's registers spread over 3.1 ns at ss (6.669 to 9.768 ns in T34),
   because the tree repair deepens some subtrees; the gated capture
   registers are among them (up to 8.327 ns).
 * The floors and the ceilings at the partition inputs are computed at one
   corner each (ff and ss).
 * A rebuild repeats a run on one machine (G27 repeats G24), but not always
-  across machines (G22 and G23 parted in their ECO, and G28 from G27).
+  across machines (G22 and G23 parted in their ECO, G28 from G27, and G30
+  from G28).
 * A reset pulse shorter than the kit's minimum pulse width at RESET_B
   (0.372 ns at ss) could reset the core and not the bridge's copy of the
   core reset. The core then relies on the bridge having cleared its
