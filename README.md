@@ -107,8 +107,10 @@ on that machine idle, 10 minutes 39 seconds for commit cf11e16 beside the
 partition's route and ECO, and 20 minutes 42 seconds for commit df7cf22
 beside the top's first ECO round (14 passed, 0 failed, each time). With the
 record comparison's cases added it took 15 minutes 11 seconds for commit
-2dd1286 beside `make signoff` building the partition (15 passed, 0 failed).
-The partition's placement is the longest step.
+2dd1286 beside `make signoff` building the partition, and 15 minutes 50
+seconds for commit c29f65c beside the top's tree and route in `make signoff`
+(15 passed, 0 failed, each time). The partition's placement is the longest
+step.
 
 ## Tools
 
