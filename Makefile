@@ -164,14 +164,11 @@ build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	else \
 	  echo "eco: slew stage crashed, $$$$database stands"; \
 	fi; \
-	if LEVEL=$(1) INPUT=$$$$database OUTPUT=build/$(1)/7_eco_antenna.odb \
-	  $$(OPENROAD) -log build/$(1)/7_eco_antenna.log flow/antenna_eco.tcl > /dev/null; then \
-	  grep -E '^antenna: .*nets' build/$(1)/7_eco_antenna.log; \
-	  database=build/$(1)/7_eco_antenna.odb; \
-	else \
-	  echo "eco: antenna stage crashed, $$$$database stands"; \
-	fi; \
-	cp $$$$database build/$(1)/7_eco.odb
+	LEVEL=$(1) INPUT=$$$$database OUTPUT=build/$(1)/7_eco_antenna.odb \
+	  $$(OPENROAD) -log build/$(1)/7_eco_antenna.log flow/antenna_eco.tcl > /dev/null || \
+	  { grep -E '^antenna: |ERROR' build/$(1)/7_eco_antenna.log; exit 1; }; \
+	grep -E '^antenna: .*nets' build/$(1)/7_eco_antenna.log; \
+	cp build/$(1)/7_eco_antenna.odb build/$(1)/7_eco.odb
 	for corner in $$(CORNERS); do \
 	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/7_eco.odb SPEF=build/$(1)/7_eco_$$$$corner.spef \
 	    $$(OPENROAD) -log build/$(1)/7_extract_$$$$corner.log flow/extract.tcl > /dev/null; \
@@ -210,7 +207,8 @@ PYTHON_EXE ?= python3
 # fourth round for the hold that its third round's tree repair leaves
 # (flow/eco.tcl). After the rounds, flow/slew_eco.tcl buffers the data nets
 # that stay slow on their extracted wires, and flow/antenna_eco.tcl buffers
-# the gates whose antenna violations diodes cannot mend.
+# the gates whose antenna violations diodes cannot mend, and stops the flow
+# on a net that it leaves over the rule.
 ECO_ROUNDS_gapfit := 1 2 3
 ECO_ROUNDS_mmtp := 1 2 3 4
 $(eval $(call late_stages,gapfit,,))

@@ -61,10 +61,13 @@ proc route_changed {nets output step} {
 # first round, 15 buffers mended the 14 nets left by the round, and the detours
 # around them put two other partition inputs over the rule, which diodes
 # could not mend in three passes. A gate that is already a buffer's input
-# takes diodes instead.
+# takes diodes instead. The make signoff at commit 46dc11c left one top net
+# over the rule after four passes (met1 into place26056/A, ratio 1123 against
+# 400), so the stage takes up to eight.
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set buffers {}
-for {set pass 1} {$pass <= 4} {incr pass} {
+set passes 8
+for {set pass 1} {$pass <= $passes} {incr pass} {
   set violations [check_antennas -report_file ${output}_pass_${pass}.rpt]
   puts "antenna: pass $pass, $violations nets over the rule"
   if {$violations == 0} {
@@ -162,4 +165,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 set violations [check_antennas -report_file ${output}_antennas.rpt]
 puts "antenna: [llength $buffers] buffers in all, $violations nets over the rule at the end"
 global_connect
+
+# A net left over the rule stops the flow here, with the layout kept beside
+# the output for a look, since sign-off would fail it.
+if {$violations > 0} {
+  write_db ${output}_left.odb
+  error "antenna: $violations nets over the rule after $passes passes, see ${output}_antennas.rpt"
+}
 write_db $::env(OUTPUT)

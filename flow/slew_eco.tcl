@@ -7,8 +7,8 @@ set_thread_count 8
 # net whose routed wire is far longer than its placement says stays slow when
 # its driver is already an x16 cell. In run T34 three buf_16 cells drove
 # 0.33 to 0.46 pF of routed wire to loads 450 to 770 um away, and their loads
-# saw up to 1.50 ns at ss against the 1 ns limit after the fourth round. Each
-# data net whose load slew at ss passes 90% of the limit gets a buf_16 halfway
+# saw up to 1.50 ns at ss against the top's 1 ns limit after the fourth round.
+# Each data net whose load slew at ss passes 90% of the level's limit gets a buf_16 halfway
 # between its driver and its slow loads, which takes over every load of the
 # net beyond that point. The buf_16's input is itself a load that a weak
 # driver drives slowly: in run G28 an a2111oi_0 drove it 19 um away at
@@ -30,7 +30,26 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set scene [sta::find_scene $slow_corner]
 set congestion_options [expr {$congestion_limit > 0 ? "-allow_congestion" : ""}]
-set slew_limit 0.9
+
+# LEVEL'S LIMIT
+# The limit is the one that sign-off applies: the SDC's set_max_transition on
+# the design where there is one (1 ns at the top), else the kit's Liberty
+# default (1.5 ns at ss). Held to 0.9 ns, the partition's stage buffered 337
+# nets and sized 208 drivers on G30's third round, which had no pin past
+# 1.35 ns, and took its setup from +0.201 to -0.385 ns.
+set limit_file [open $library_dir/sky130_fd_sc_hd__$slow_corner.lib]
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} [read $limit_file] -> level_slew_limit]} {
+  error "the $slow_corner library gives no default_max_transition"
+}
+close $limit_file
+set sdc_file [open constraints/${level}_func.sdc]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> sdc_limit]} {
+    set level_slew_limit [expr {min($level_slew_limit, $sdc_limit)}]
+  }
+}
+close $sdc_file
+set slew_limit [expr {0.9 * $level_slew_limit}]
 
 proc pin_slew {pin scene} {
   set worst 0.0
@@ -145,6 +164,7 @@ dict for {net_name pins} $slow {
   set bigger [sized_master [[$driver_inst getMaster] getName]]
   if {$bigger ne "" && $driver_inst ni $sized} {
     set from [[$driver_inst getMaster] getName]
+    set original_master($driver_inst) $from
     replace_cell [get_cells [$driver_inst getName]] $bigger
     lappend sized $driver_inst
     puts "slew: [$driver_inst getName] sized up from $from to $bigger"
@@ -192,7 +212,40 @@ dict for {net_name pins} $slow {
     [expr {[llength [$net getITerms]] + [llength $moved] - 2}]]
 }
 
-puts "slew: [llength $sized] drivers sized up"
+# SIZES THAT SLOW THEIR INPUTS
+# A larger driver loads the net that drives it. On G30 a nor4_1 drove an
+# xor2 that the stage had sized to x4 at 1.663 ns, past its own 1.492 ns
+# limit. The timer sees the new input capacitance on the extracted input
+# nets, so a size that puts any load of such a net past the stage's limit is
+# taken back.
+set reverted 0
+foreach inst $sized {
+  set slowed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[pin_slew $load $scene] > $slew_limit} {
+        set slowed 1
+      }
+    }
+  }
+  if {$slowed} {
+    replace_cell [get_cells [$inst getName]] $original_master($inst)
+    puts "slew: [$inst getName] back to $original_master($inst), since its input net slowed past the limit"
+    incr reverted
+  }
+}
+set kept {}
+foreach inst $sized {
+  if {[[$inst getMaster] getName] ne $original_master($inst)} {
+    lappend kept $inst
+  }
+}
+set sized $kept
+puts "slew: [llength $sized] drivers sized up, $reverted taken back"
 foreach inst $sized {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
