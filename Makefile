@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: scan-shift-gapfit scan-shift-mmtp clock-groups flat-timing flat-timing-test signoff congestion-pictures handoff \
-        check-top-gds top-gds-test signoff-record record-compare record-compare-test
+        check-top-gds top-gds-test signoff-record
 .PHONY: all FORCE gapfit gapfit-synth gapfit-floorplan gapfit-pdn gapfit-place gapfit-plan gapfit-abstract gapfit-images \
         mmtp-synth ci ci-gapfit run-pictures clean-gapfit reset-four-state
 
@@ -250,7 +250,6 @@ CI_STEPS := \
   "gapfit-sources: signoff run signoff/gapfit.toml --only lock,design,bench -j 2 --out build/ci/gapfit" \
   "reset-four-state: $(MAKE) reset-four-state" \
   "flat-timing-test: $(MAKE) flat-timing-test" \
-  "record-compare-test: $(MAKE) record-compare-test" \
   "mmtp-synth: $(MAKE) mmtp-synth" \
   "mmtp-early after mmtp-synth: signoff run signoff/mmtp.toml --early build/mmtp/1_synth.v -j 1 --out build/ci/mmtp-early" \
   "gapfit-checks: $(MAKE) ci-gapfit" \
@@ -274,31 +273,14 @@ reset-four-state:
 scan-shift-gapfit scan-shift-mmtp: scan-shift-%: build/%/8_final.odb build/gapfit/8_final.odb
 	SCAN_SHIFT_DIR=build/scan_shift/$* scripts/scan_shift.sh $* build/$*/8_final.v $(if $(filter mmtp,$*),build/gapfit/8_final.v)
 
-# CLOCK GROUPS
-# Insertion, skew and slew of the top's clock groups on the final layout, with
-# the ECO stage's extraction at each corner.
+# RECORD
 # runs/signoff.csv from the last sign-off run of each level
 signoff-record:
 	python3 scripts/signoff_record.py
 
-# The top's excepted endpoints against runs/signoff.csv, in place of
-# sign-off's record check on that figure (see signoff/pending). The test gives
-# it two reports that must pass and four that must fail.
-record-compare:
-	python3 scripts/record_compare.py mmtp excepted_endpoints
-
-record-compare-test:
-	@cases=tests/cases/record; \
-	for case in within other_outside; do \
-	  python3 scripts/record_compare.py mmtp excepted_endpoints $$cases/report_$$case.json $$cases/signoff.csv; \
-	done; \
-	for case in endpoints_outside endpoints_under figure_missing value_not_number; do \
-	  if python3 scripts/record_compare.py mmtp excepted_endpoints $$cases/report_$$case.json $$cases/signoff.csv; then \
-	    echo "record-compare-test: FAIL, $$case passed"; exit 1; \
-	  fi; \
-	done; \
-	echo "record-compare-test: PASS"
-
+# CLOCK GROUPS
+# Insertion, skew and slew of the top's clock groups on the final layout, with
+# the ECO stage's extraction at each corner.
 clock-groups: build/mmtp/8_final.odb
 	for corner in $(CORNERS); do \
 	  LEVEL=mmtp CORNER=$$corner DATABASE=build/mmtp/8_final.odb SPEF=build/mmtp/7_eco_$$corner.spef \
@@ -436,8 +418,7 @@ SIGNOFF_STEPS := \
   "scan-shift-mmtp after scan-shift-gapfit: $(MAKE) scan-shift-mmtp" \
   "clock-groups after scan-shift-mmtp: $(MAKE) clock-groups" \
   "handoff after clock-groups: $(MAKE) handoff" \
-  "flat-timing after gapfit-signoff mmtp-signoff: $(MAKE) flat-timing" \
-  "record-compare after mmtp-signoff: $(MAKE) record-compare"
+  "flat-timing after gapfit-signoff mmtp-signoff: $(MAKE) flat-timing"
 
 signoff:
 	@STEPS_LOG_DIR=build/signoff/logs STEPS_LABEL=signoff scripts/ci.sh $(SIGNOFF_STEPS)

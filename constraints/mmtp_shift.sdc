@@ -64,10 +64,12 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 # Both resets are asynchronous, and test_mode takes them past the synchronizers
 # straight to the registers. The tester holds them released through the shift,
 # so a release never meets a shift edge, and they are bounded by one shift
-# period from the pin.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_core_n apb_rst_n}]
+# period from the pin. The bound ends at the clocked checks, because the
+# antenna diodes that routing hangs on these nets end paths too (26 after
+# the top's detailed route at commit 962821c).
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_core_n apb_rst_n}] -to [get_clocks {clk_core apb_clk}]
 # No release edge meets a shift edge, so removal has no meaning here.
-set_false_path -hold -from [get_ports {rst_core_n apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_core_n apb_rst_n}] -to [get_clocks {clk_core apb_clk}]
 
 # APB HANDSHAKE
 set core_registers [lmap cell [all_registers -clock clk_core -cells] {get_full_name $cell}]

@@ -86,7 +86,7 @@ bash .ci/run
 It installs what it needs, then runs `make ci`: `signoff run` on the sources
 of the top (lock, design, bench, coverage, mutants) and of the partition, a
 four-state Icarus run in which no control output is unknown after reset, the
-flat timing script's own case, the record comparison's own cases, the
+flat timing script's own case, the
 partition through global placement with its checks of constraints, macros
 and supplies, then through placement and scan stitching, early sign-off on
 the placed partition and on the top's synthesized netlist, the floorplan and
@@ -105,11 +105,7 @@ in release run 1.3, 9 minutes 58 seconds for commit 4610de4 on a faster
 machine beside the partition's ECO, 7 minutes 47 seconds for commit 20b3083
 on that machine idle, 10 minutes 39 seconds for commit cf11e16 beside the
 partition's route and ECO, and 20 minutes 42 seconds for commit df7cf22
-beside the top's first ECO round (14 passed, 0 failed, each time). With the
-record comparison's cases added it took 15 minutes 11 seconds for commit
-2dd1286 beside `make signoff` building the partition, and 15 minutes 50
-seconds for commit c29f65c beside the top's tree and route in `make signoff`
-(15 passed, 0 failed, each time). The partition's placement is the longest
+beside the top's first ECO round (14 passed, 0 failed, each time). The partition's placement is the longest
 step.
 
 ## Tools
@@ -138,7 +134,6 @@ when one of the other tools is not there.
 | `make signoff` | every level to GDS, `signoff run` at both levels (also with `--release`, into build/signoff/LEVEL-release), the project's own checks and the hand-off views, side by side where they do not depend on each other |
 | `make scan-shift-gapfit`, `make scan-shift-mmtp` | shift simulation through every chain of a final netlist |
 | `make signoff-record` | runs/signoff.csv from the last sign-off report of each level (sign-off's record check compares each run with it) |
-| `make record-compare` | the top's excepted endpoints in its last sign-off report against runs/signoff.csv, within 2%, in place of sign-off's record check on that figure; `make record-compare-test` runs it on two reports that must pass and four that must fail |
 | `make clock-groups` | insertion, skew and slew of the top's clock groups on its final layout at ss, tt and ff |
 | `make flat-timing` | flat timing of both levels at ss and ff in both modes, with the partition budgets at every instance |
 | `make congestion-pictures` | congestion maps of both levels' global routes |
@@ -187,15 +182,15 @@ the slew and antenna stages (T34)" gives the causes:
   signoff/pending with that run's figures; its other figures are not in this
   project. The same `make signoff` here built and signed off the partition
   (G30) and had not finished the top when this commit was made.
-* The excepted endpoints rose from 1,524 (T32) to 1,538 (T34) and the timed
-  ones from 19,377 to 19,384 across the ECO, and were 1,566 in the `make
-  signoff` at commit 46dc11c; which endpoints these are has not been traced.
-  Sign-off's record check failed that figure although 1,566 lies 1.8% from
-  the 1,538 recorded and the check's stated rule allows 2%: it allowed a
-  difference of 0.02, where in G30 it allowed the cell area 2% of its record
-  (8,220 um2). The row stays open as a fault of the tool, and `make record-
-  compare` (scripts/record_compare.py, with its test cases) stands in for
-  it.
+* The record's excepted endpoints. They rose from 1,524 (T32) to 1,538
+  (T34) and were 1,566 in the `make signoff` at commit 46dc11c, which fails
+  sign-off's record check. The growth is antenna diodes on the reset nets
+  that only shift mode reaches: the shift reset bound had no end point, so
+  each diode pin counted as an endpoint of its bound and of its hold false
+  path. The top's scan netlist gives 1,510 and its detailed route at commit
+  962821c 1,562, with 26 diodes on those nets. The bound now ends at the
+  clocked checks (438 endpoints each on that route, as before routing), and
+  runs/signoff.csv is written again from the run that signs off.
 * The top's registers spread over 3.1 ns at ss (6.669 to 9.768 ns in T34),
   because the tree repair deepens some subtrees; the gated capture
   registers are among them (up to 8.327 ns).
