@@ -21,11 +21,15 @@ build/mmtp/3_pdn.stamp: build/mmtp/2_floorplan.odb FORCE
 build/mmtp/3_pdn.odb: build/mmtp/3_pdn.stamp
 	LEVEL=mmtp $(OPENROAD) -log build/mmtp/3_pdn.log flow/mmtp_pdn.tcl > /dev/null
 
+# After the shared placement script, the port registers that the placer drew
+# away from the south edge go back to the band (flow/port_registers.tcl).
 build/mmtp/4_place.stamp: build/mmtp/3_pdn.odb $(MMTP_PARTITION) FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^) flow/place.tcl constraints/mmtp_func.sdc $(FLOW_COMMON))
+	$(call stamp,$@,$(filter-out FORCE,$^) flow/place.tcl flow/port_registers.tcl flow/port_clock.tcl constraints/mmtp_func.sdc $(FLOW_COMMON))
 
 build/mmtp/4_place.odb: build/mmtp/4_place.stamp
 	LEVEL=mmtp $(OPENROAD) -log build/mmtp/4_place.log flow/place.tcl > /dev/null
+	LEVEL=mmtp $(OPENROAD) -log build/mmtp/4_place_ports.log flow/port_registers.tcl > /dev/null
+	@grep -E '^place:' build/mmtp/4_place_ports.log
 	@sed -n '/^wns/,/^tns/p' build/mmtp/4_place_timing.rpt
 
 # PICTURES
