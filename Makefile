@@ -143,10 +143,13 @@ build/$(1)/7_eco.stamp: build/$(1)/7_route.odb $(2) FORCE
 build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	database=build/$(1)/7_route.odb; \
 	for round in $$(ECO_ROUNDS_$(1)); do \
+	  jobs=; \
 	  for corner in $$(CORNERS); do \
 	    LEVEL=$(1) CORNER=$$$$corner DATABASE=$$$$database SPEF=build/$(1)/7_eco_$$$${round}_$$$${corner}.spef \
-	      $$(OPENROAD) -log build/$(1)/7_extract_$$$${round}_$$$${corner}.log flow/extract.tcl > /dev/null; \
+	      $$(OPENROAD) -log build/$(1)/7_extract_$$$${round}_$$$${corner}.log flow/extract.tcl > /dev/null & \
+	    jobs="$$$$jobs $$$$!"; \
 	  done; \
+	  for job in $$$$jobs; do wait $$$$job; done; \
 	  if LEVEL=$(1) ROUND=$$$$round INPUT=$$$$database SPEF=build/$(1)/7_eco_$$$$round OUTPUT=build/$(1)/7_eco_$$$$round.odb \
 	    $$(OPENROAD) -log build/$(1)/7_eco_$$$$round.log flow/eco.tcl > /dev/null; then \
 	    grep -E '^eco:' build/$(1)/7_eco_$$$$round.log; \
@@ -169,14 +172,20 @@ build/$(1)/7_eco.odb: build/$(1)/7_eco.stamp
 	  { grep -E '^antenna: |ERROR' build/$(1)/7_eco_antenna.log; exit 1; }; \
 	grep -E '^antenna: .*nets' build/$(1)/7_eco_antenna.log; \
 	cp build/$(1)/7_eco_antenna.odb build/$(1)/7_eco.odb
+	jobs=; \
 	for corner in $$(CORNERS); do \
 	  LEVEL=$(1) CORNER=$$$$corner DATABASE=build/$(1)/7_eco.odb SPEF=build/$(1)/7_eco_$$$$corner.spef \
-	    $$(OPENROAD) -log build/$(1)/7_extract_$$$$corner.log flow/extract.tcl > /dev/null; \
-	done
+	    $$(OPENROAD) -log build/$(1)/7_extract_$$$$corner.log flow/extract.tcl > /dev/null & \
+	  jobs="$$$$jobs $$$$!"; \
+	done; \
+	for job in $$$$jobs; do wait $$$$job; done
+	jobs=; \
 	for corner in $$(CORNERS); do \
 	  LEVEL=$(1) CORNER=$$$$corner SPEF=build/$(1)/7_eco REPORT=build/$(1)/7_eco_timing_$$$$corner.rpt \
-	    $$(OPENROAD) -log build/$(1)/7_eco_report_$$$$corner.log flow/report.tcl > /dev/null; \
-	done
+	    $$(OPENROAD) -log build/$(1)/7_eco_report_$$$$corner.log flow/report.tcl > /dev/null & \
+	  jobs="$$$$jobs $$$$!"; \
+	done; \
+	for job in $$$$jobs; do wait $$$$job; done
 	@grep -H -E '^(wns|tns|worst slack)' build/$(1)/7_eco_timing_*.rpt
 
 build/$(1)/8_final.stamp: build/$(1)/7_eco.odb $(3) FORCE

@@ -763,7 +763,12 @@ write_db ${output}_routed.odb
 # and the round stopped on DRT-0352. At the top the guides therefore come
 # afresh from a global route of the whole layout, which leaves the few gcells
 # over that the route stage allows.
-for {set pass 1} {$pass <= 5 && [check_antennas] > 0} {incr pass} {
+# Each pass at the top routes the whole layout twice. In T34's four rounds
+# the third to fifth passes took the nets over the rule from 46 to 14, 9 to
+# 2, 3 to 12 and 9 to 8, so the top takes two passes a round and leaves the
+# rest to the antenna stage, whose buffers also mend what diodes cannot.
+array set antenna_passes {gapfit 5 mmtp 2}
+for {set pass 1} {$pass <= $antenna_passes($level) && [check_antennas] > 0} {incr pass} {
   repair_antennas sky130_fd_sc_hd__diode_2
   if {$congestion_limit > 0} {
     set report ${output}_antennas_${pass}_congestion.rpt
