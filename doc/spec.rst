@@ -387,7 +387,9 @@ so its timing at ss and ff is an estimate, derated by 10%.
 The only clock-domain crossings are the APB request, the three signals back
 and the two resets. Each is bounded by ``set_max_delay -ignore_clock_latency``
 of one core period with ``set_false_path -hold``. There are no clock groups and
-no multicycle paths.
+no multicycle paths. In ``shift`` the resets bypass their synchronizers and
+are bounded by one shift period up to the clocked checks, so the antenna
+diodes that routing puts on those nets are not endpoints of the bound.
 
 Every flip-flop is a scan flip-flop. Chains hold at most 400 flip-flops (we aim
 at 350), each within one clock domain, stitched in placement order, and no
@@ -510,13 +512,24 @@ extraction read one such load at 25.94 fF where sign-off read 28.59 fF
 against 27.56 fF (run T22).
 
 After the rounds, at both levels, a data net whose load slew at ss on the
-extracted wires passes 0.9 ns gets a buf_16 halfway between its driver and
-its slow loads (run T34), and its driver, when a logic cell or a buffer
-below x4, is sized to the x4 cell of its family. The cells within 20 um of
-each new or sized cell move with it in the legalization: with every other
-cell locked, buffers landed up to 314 um from their nets (run G28). On
-G28's rounds this left one slow net and setup at -0.136 ns, since a sized
-cell loads its own driver (run G29).
+extracted wires passes 90% of the level's limit gets a buf_16 halfway
+between its driver and its slow loads (run T34), and its driver, when a
+logic cell or a buffer below x4, is sized to the x4 cell of its family. The
+limit is the SDC's 1 ns at the top and the kit's Liberty default of 1.5 ns
+in the partition, so the stage acts from 0.9 and 1.35 ns. Held to 0.9 ns in
+the partition, it buffered 337 nets and sized 208 drivers on G30's third
+round, which had no pin past 1.35 ns, and took setup from +0.201 to -0.385
+ns. A size that puts a load of the driver's own input net past the limit is
+taken back, since a sized cell loads its driver (run G30). The cells within
+20 um of each new or sized cell move with it in the legalization: with every
+other cell locked, buffers landed up to 314 um from their nets (run G28).
+
+The antenna stage that follows buffers each gate that diodes cannot mend
+and repeats for what its routes break, up to eight passes. A net still over
+the rule then stops the flow with an error. The partition's rounds make up
+to five diode passes each and the top's two, since at the top each pass
+routes the whole layout twice and the later passes mended few nets (run
+T34).
 
 Port budgets
 ------------
@@ -621,7 +634,12 @@ T10), with the collector and the sector logic on the south edge. APB, clocks, re
   column pitch instead, and the SRAM channels come out wider than that.
 * The south region has a band of 20 rows along the south edge for the pin
   registers and their parity trees, and above it a bay under each channel for
-  the lookups, the register file and the combiner. The region under each SRAM
+  the lookups, the register file and the combiner. The placer draws some pin
+  registers up to the strips of copy B beside their loads, where the tree's
+  leaves come out later: in the route at commit 962821c, 15 of the 62 port
+  registers above the SRAM row's halo were clocked more than 0.5 ns from the
+  mean, and none of the 336 below it. After placement every port register
+  above that halo goes back to the band above its port. The region under each SRAM
   column, widened by 45 um on each side, is kept free of cells, so that the
   wires crossing the die and the lanes from the channels find free tracks. In
   run T5 all of the top's cells sat in one band 146 um deep, and global
