@@ -202,21 +202,21 @@ Known misses
 ------------
 
 The block's current RTL (the APB handshake of commit 0029b5d) was laid out
-as G27 and T34. G27 passes the sign-off command, also with ``--release``,
-and repeats the layout of G24. The views in these notes are those of G27
-and T34. The block is not signed off:
+as G31 and T37. G31 passes the sign-off command, also with ``--release``,
+and is the layout of G27. The partition's views in these notes are G31's.
+The top's figures above are T34's, and T37 is the latest top. The block is
+not signed off:
 
-* Port skew at the top. The registers at the hit and vector ports of T34
-  are clocked from 6.50 to 9.07 ns at ss, 1.828 ns from their mean against
-  0.5 ns (1.053 ns at tt, 0.698 ns at ff, and 1.828 ns in shift against
-  1.2 ns). Every other group of the top's sign-off passes.
+* Setup at the top. T37 misses by 0.214 ns at ss on four endpoints in the
+  combiner (``u_combiner.fit_slope_in[3][6]`` to
+  ``u_combiner.product_zdist[3][27]``), whose launching register is clocked
+  0.79 ns after the capturing one.
+* Port skew in shift at the top. T37's port registers meet 0.5 ns in the
+  functional mode at every corner (0.293 ns at ss), and in shift at ss
+  ``u_lookup3.u_ram_a.select0_n`` lies 1.377 ns after the mean against
+  1.2 ns.
 * The top's cells take 11.9% of the area left free by macros and halos
-  (483,932 um2 over 4,055,638 um2) in T34, against 44%. The specification
+  (482,439 um2 over 4,055,638 um2) in T37, against 44%. The specification
   shows that no die of this floorplan can reach 44%.
-* The partition built again from an empty build folder on a new machine
-  (G28) parts from G27 and fails on setup, slew and capacitance. With the
-  current flow's slew stage on G28's ECO rounds (G29) it misses setup by
-  0.136 ns at ss and hold by 0.008 ns at ff, and one net misses the slew
-  and capacitance limits, so a build of the current flow on such a machine
-  does not yet give G27's views.
-* ``make signoff`` has not run as one command on the current RTL.
+* ``make signoff`` from an empty build folder has not given both levels at
+  one commit.

@@ -219,12 +219,21 @@ G29   gapfit  slew stage, GDS    -0.136    -0.793    -0.008     0         0     
 G29   gapfit  sign-off           -0.136    -0.794    -0.008     0         0       424,238        Partition rebuilt on a new machine
 G30   gapfit  final, GDS         -0.385    -1.973    -0.002     0         0                      Partition rebuilt on a new machine
 G30   gapfit  sign-off           -0.385    -1.973    -0.002     0         0       423,800        Partition rebuilt on a new machine
+G31   gapfit  final, GDS         +0.201    0.000     +0.049     0         0       424,930        The slew stage at each level's own limit
+G31   gapfit  sign-off           +0.201    0.000     +0.049     0         0       411,090        The slew stage at each level's own limit
 T35a  mmtp    ECO round 1        -2.494              -0.694                                      Port register clocks against the mean
 T35   mmtp    ECO round 1        -1.744              -1.294                                      Port register clocks against the mean
 T35   mmtp    ECO round 2        -0.373              -1.055                                      Port register clocks against the mean
 T35   mmtp    ECO round 3        -0.004              -0.048                                      Port register clocks against the mean
 T35   mmtp    ECO round 4        stopped                                                         Port register clocks against the mean
 T36   mmtp    detailed route     -0.787    -3.336    -0.179     0         0                      Port register clocks against the mean
+T37   mmtp    placement          0.000     0.000                                                 Port registers back in the south band
+T37   mmtp    detailed route     -0.601    -4.713    -0.274     0         0                      Port registers back in the south band
+T37   mmtp    ECO round 2        -1.850    -20.335   -0.385                                        Port registers back in the south band
+T37   mmtp    ECO round 3        -0.486    -2.670    -0.444                                        Port registers back in the south band
+T37   mmtp    ECO round 4        -0.174    -0.426    -0.117                                        Port registers back in the south band
+T37   mmtp    final, GDS         -0.214    -0.601    +0.050     0         0                      Port registers back in the south band
+T37   mmtp    sign-off           -0.214    -0.601    +0.050     0         0       415,610        Port registers back in the south band
 ====  ======  =================  ========  ========  =========  ========  ======  =============  ======================================
 
 S1 and S2 have no placement: their slack follows OpenROAD's repair of the
@@ -296,7 +305,12 @@ antenna stage alone, whose sign-off failed on slew and port skew. G28 is
 the partition built from an empty build folder at commit cf11e16 on a new
 machine, and G29 that commit's successor's slew stage run on G28's third
 ECO round. G30 is the partition of a ``make signoff`` at commit 46dc11c
-from an empty build folder, on the machine after G28's. T35a and T35 are the ECO rounds that move late port registers,
+from an empty build folder, on the machine after G28's. G31 is G30's route
+taken through the ECO stage of commit cf365a5 by ``make``. T37 is the top
+built by ``make`` at commit 3595817 on G31's views from its placement; its
+placement row is the flow's report after the port registers' return, its route row is the
+opening report of its first ECO round, and each ECO row the opening report
+of that round, with hold the worst of the three corners. T35a and T35 are the ECO rounds that move late port registers,
 driven step by step from T32's route in a clone whose build was lost with
 its machine; each row is the next round's opening report, with hold the
 worst of the three corners. T36 is the top at commit cf11e16 from an empty
@@ -314,6 +328,6 @@ Pictures
   T10), the global routes' congestion maps
 * runs/pictures/mmtp_route.png (run T7), the top after detailed routing
 * runs/pictures/gapfit_final.png (run G22, release run 1.2) and
-  mmtp_final.png (run T34), the final layouts
+  mmtp_final.png (run T37), the final layouts
 * runs/pictures/mmtp_t31_route.png (run T31, release run 1.4), the top with
   the edge bays after detailed routing
