@@ -95,7 +95,8 @@ The steps run side by side (scripts/ci.sh), each with its log in
 build/ci/logs. The run ends with a table of the steps and their times and a
 line `ci: N passed, N failed`. From an empty build folder with an empty HOME
 it took 13 minutes 47 seconds for commit 7db66f2 beside the partition's ECO
-(14 passed, 0 failed), and between 7 minutes 47 seconds on an idle machine
+and 11 minutes 17 seconds for commit 0f3bc3b beside a partial sign-off run
+of the top (14 passed, 0 failed, each time), and between 7 minutes 47 seconds on an idle machine
 and 20 minutes 42 seconds beside the top's ECO for earlier commits. The
 partition's placement is the longest step.
 
