@@ -156,8 +156,8 @@ figure and run:
   and excepted endpoints (1,510 against 1,538). The excepted endpoints used
   to follow the routing: antenna diodes on the reset nets that only shift
   mode reaches each counted as an endpoint of the shift reset bound and of
-  its hold false path, which took the figure to 1,566 in a `make signoff`
-  at commit 46dc11c. The bound now ends at the clocked checks, and T37's
+  its hold false path (26 diodes on the route at commit 962821c), and the
+  1,566 of a `make signoff` at commit 46dc11c fits 28 such diodes. The bound now ends at the clocked checks, and T37's
   route and its scan netlist both give 1,510. The record is written again
   from the run that signs off.
 * The top's utilization is 11.9% of the area left free by macros and halos
